@@ -183,7 +183,10 @@ SRX, PDX   channel in self-refresh or PD          channel back in normal operati
 MRW, MRR   channel in normal operation            section 5
 =========  =====================================  ===============================================
 
-A bank is BUSY at C0 edges before its end edge and IDLE from it. In bank-group
+A bank is BUSY at C0 edges before its end edge and IDLE from it. The block
+does not check write recovery: the host keeps a PRE, PREab or auto-precharge to a
+bank at least its write recovery time after the end of a write's data, and
+TWRAP must be at least WL + 5. In bank-group
 mode a RD or WR is also illegal when its C0 is less than TCCDL after the last
 legal RD or WR to the same bank group (BA[3:2]) of the same die. A RD or WR
 whose data burst would overlap the previous one on the channel is illegal: the
@@ -219,10 +222,12 @@ Code   Opcode   ``addr``
 ---------------------
 
 Each 256-bit word of a write leaves in a write slot with its die, bank, column
-and byte masks. A write word leaves W1 (section 3.2) at DCLK edge ``w``. When no
-older word waits, it is placed in the write slots of the first ACLK edge ``A``
-after ``w``: slot 0 when ``w`` is itself an ACLK edge, else slot 1. Otherwise it
-waits in the write buffer, which sends the oldest words first, two per ACLK.
+and byte masks. A write word is loaded into W1 (section 3.2) at DCLK edge ``w``,
+one DCLK after W0. When no older word waits and the ACLK domain is out of reset,
+it is placed in the write slots of the first ACLK edge ``A`` after ``w``: slot 0
+when ``w`` is itself an ACLK edge, else slot 1. Otherwise it waits in the write
+buffer, which sends the oldest words first, up to two per ACLK in slot order,
+and later words queue behind them. The buffer holds 64 words.
 The auto-precharge bit is set on the last word of a write that CAS marked.
 
 The core dies apply the write slots of one ACLK period ahead of its command
@@ -352,7 +357,8 @@ MA     Name      Kind     Function                                   Reset (0/1/
 =====  ========  =======  =========================================  ==============
 
 A value of 3 in either FSP field makes the whole MRW illegal. BANKMODE 3 is
-taken as 16-bank mode. RL below 8 and WL below 2 are taken as 8 and 2.
+taken as 16-bank mode. The latencies use RL[5:0] and WL[5:0], and RL below 8 and
+WL below 2 are taken as 8 and 2. MRR returns the value as written.
 
 5.2 Status flags
 ----------------
@@ -397,13 +403,15 @@ finish before the switch.
 ==========================
 
 SRE, PDE and a frequency-set switch each let the host stop CK. A channel allows
-the stop from such a command until its next command. The divider parks once both
+the stop from such a command until its next command. Any command with a chip
+select, NOP and illegal commands included, ends the allowance and releases a
+parked divider. The divider parks once both
 channels allow it and both have drained, which means that no command is in the
 pipeline or the array command register, no write token, write word or read is
 outstanding, and one full ACLK period has passed with the array and read ports
 idle since. The host may stop CK, high or low, when both channels have allowed
-it for 40 CK and the last read's data has left (``e + RL + 4`` for a read at
-``e``). A frequency-set switch is complete only when both channels have switched.
+it for 40 CK, at least 10 CK after ``e + RL`` for the last read taken at ``e``,
+and at least 20 CK after ``e + WL`` for the last write taken at ``e``. A frequency-set switch is complete only when both channels have switched.
 
 On restart the first command on either channel releases the divider, and DCLK
 and ACLK rise at the next CK edge (section 1.3). The phase of DCLK and ACLK to CK
@@ -444,7 +452,11 @@ Reset           Outcome
                 pipeline. The ACLK domain drops its write slots.
 ``aclk_rst_n``  Array outputs idle and array inputs ignored. The CK domain
                 refuses every command but NOP and MRW with REFUSED, and cancels
-                its pipeline. The DCLK domain cancels tokens, writes and reads.
+                the row and read commands in its pipeline. The DCLK domain
+                cancels its expected reads. Every write taken at C2 before the
+                reset completes: its tokens stay due, its words are taken at W0
+                and wait in the write buffer, and they leave in order once the
+                ACLK domain is out of reset.
 ``rosc_rst_n``  Self-refresh outputs 0. The other domains are unaffected.
 ==============  ==============================================================
 

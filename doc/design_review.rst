@@ -1,0 +1,189 @@
+=======================
+odell-dsq design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the block's requirements and the plan. They worked concrete
+cases through it step by step and reported only the faults that they could show
+with a failing case. DR-01 to DR-14 come from that review and R2-1 to R2-6 from
+a second review of the revised plan. Every fix is now part of the specification.
+
+No covering test or run has been made yet, so every finding stays open until its
+test or run passes. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Channel 1 streams reads while channel 0 takes power-down entry or its
+       frequency-set switch. A divider that parks on one channel's command stops
+       DCLK and ACLK under channel 1's stream.
+     - serious
+     - The divider parks only when both channels allow the stop and have
+       drained. A command on either channel or a CK-derived reset releases it,
+       and a switch is complete only when both channels have switched.
+     - ``divider``
+   * - DR-02
+     - A RD16 and a RD32 two CK apart leave one free data slot in the ACLK
+       period, so the RD32 leaves 9 CK after its C0. An alternating stream adds
+       2 CK of backlog every 6 CK.
+     - serious
+     - Each 256-bit half takes its own data slot in the order the halves use the
+       data bus, and a BL32 may span two ACLK periods.
+     - ``bursts``, ``latency``
+   * - DR-03
+     - At 3,200 Mbps the host's write-to-read time is about 4 CK. Three write
+       stages and the buffer put the write slot after the command slot of the
+       read that follows.
+     - serious
+     - One correction stage, a bypass from W1 into the slot register, and a
+       write-to-read timeline for each set point in the specification.
+     - ``bursts``
+   * - DR-04
+     - With two row-command slots per ACLK, ACT-2, PRE and PRE in one period
+       delay a PRE by 4 CK. The core die then sees the next ACT 16 CK after the
+       PRE instead of the host's 20.
+     - moderate
+     - Four command slots per ACLK, one for each CK phase, so every row and read
+       command reaches the core dies exactly 7 CK after its C0.
+     - every bench run, ``bursts``
+   * - DR-05
+     - A RD16 at an odd CK edge with an even RL starts between two DCLK words
+       and cannot be placed on the DCLK read port.
+     - moderate
+     - ``chN_rd_phase`` marks a burst that starts one CK late, and the PHY shifts
+       it. The PHY delivers each write burst whole with ``chN_wr_valid``.
+     - ``bursts``
+   * - DR-06
+     - The divider was held by ``ck_rst_n`` while most registers have
+       synchronous resets. No DCLK or ACLK edge came during a full reset, so the
+       array outputs came up unknown, and a CK reset alone froze both divided
+       domains.
+     - serious
+     - The divider runs through the reset of any one domain, stops only while
+       all three CK-derived resets are asserted, and is released ahead of the
+       DCLK and ACLK resets.
+     - four-state simulation, ``resets``
+   * - DR-07
+     - Every latency is fixed in cycles, so at 3,200 Mbps the path from RD to the
+       PHY port is far longer in nanoseconds than at 8,533 Mbps. A read latency
+       taken from the core dies alone would be too short.
+     - serious
+     - The cycle limits stay. The specification derives the least read latency
+       of 4 Nacc + 13 CK for each set point and the integration notes state it.
+       No shorter low-frequency pipeline is added, because it would need a third
+       timing mode.
+     - ``latency``
+   * - DR-08
+     - SRX reaches the ROSC domain only after two ROSC periods, so a refresh
+       issued in that time runs past the host's exit time. With ACLK parked, the
+       core dies also had no clock for the ROSC outputs.
+     - serious
+     - The self-refresh outputs are levels that the core dies synchronize, and
+       SRX clears the active level asynchronously, ahead of any synchronizer.
+     - ``selfrefresh``
+   * - DR-09
+     - A ``dclk_rst_n`` pulse around a WR lets its data reach the port with no
+       command to own it, and every later write takes the wrong data. A WR taken
+       just before the reset loses its data and blocks its bank.
+     - serious
+     - A token per write word at its write latency, words taken only with a due
+       token, and work that depends on a domain in reset cancelled, so a write is
+       sent whole or not at all.
+     - ``resets``
+   * - DR-10
+     - In scan shift the forwarded clocks toggle at 100 MHz and the array command
+       outputs carry shift data, so every load presents random commands to the
+       core dies.
+     - moderate
+     - ``test_mode`` holds both forwarded clocks and the array command, write
+       valid, self-refresh and read valid outputs at 0.
+     - scan shift simulation
+   * - DR-11
+     - Nine SRAMs side by side in channel 0's 87-um arm leave 11.8 um in all,
+       less than one tapped channel, so seven macros face a neighbour's back and
+       their pins cannot be reached.
+     - serious
+     - Pin-facing MY and R0 pairs around logic channels of at least 14 um,
+       channel 0 in rows of five and four, and S and the band depths derived
+       again at the first synthesis.
+     - ``scripts/check_floorplan``, global-route congestion of the first placed
+       run
+   * - DR-12
+     - CK registers at 350 ps and a crossing branch at the divided clocks'
+       420 ps already differ by 70 ps, so any tree spread over 10 ps breaks the
+       80-ps skew limit.
+     - serious
+     - The crossing branch at about 385 ps, 35 ps from both targets, and each
+       tree's own spread within 45 ps.
+     - the clock script, at SS and FF
+   * - DR-13
+     - The SRAM's Liberty view already charges about 3.0 mW per macro, so a
+       further 1.5 mW per macro counts macro power twice. The block's share of
+       the IR drop was also not stated.
+     - moderate
+     - No macro power is added. The share is not split, because the block is
+       one level and the whole 3% is its own. The integration notes state that
+       the die's drop above M7 is outside it.
+     - the sign-off IR check at SS, sources at the M8 crossings
+   * - DR-14
+     - The second write-buffer read of an ACLK period replaces the first read's
+       SRAM output about 2.1 ns after the first DCLK edge, before the ACLK slot
+       register captures at 3.75 ns.
+     - moderate
+     - A DCLK staging register holds the first read of each ACLK period.
+     - ``workload``, every array write slot against the reference model
+   * - R2-1
+     - At 3,200 Mbps four row commands fill the command slots of the ACLK period
+       in which a write's command must leave. The write waits one period, and a
+       same-bank read at the host's least gap reaches the core dies first and
+       returns old data.
+     - serious
+     - Two write command slots per ACLK, separate from the four command slots,
+       which the core dies apply ahead of the command slots.
+     - ``bursts``, ``tests/cases`` trace
+   * - R2-2
+     - The divider parks while a row command still waits in the queue for its
+       ACLK edge. The command reaches the core dies only after the restart, out
+       of its slot.
+     - serious
+     - The divider parks only after full drain of the pipeline, the command
+       register, tokens, write words and reads, and one more ACLK period with the
+       array and read ports idle.
+     - ``divider``, ``tests/cases`` trace
+   * - R2-3
+     - The synchronizer asserts a reset between clock edges into registers with
+       synchronous resets. Some registers of one array command reset an edge
+       before the others, and the core dies receive a half-reset command.
+     - serious
+     - Two plain registers after each reset synchronizer, so that assertion is a
+       timed path like release.
+     - static timing of the reset retiming paths, ``resets``
+   * - R2-4
+     - Clearing the self-refresh toggle at exit changes it whenever it was 1,
+       and the core dies take that change as one more refresh request.
+     - serious
+     - SRX never clears the toggle. It clears only the active level,
+       asynchronously, and the core dies refresh only while that level is 1.
+     - ``selfrefresh``
+   * - R2-5
+     - After an ACLK reset, halves of reads sent before the reset can still
+       arrive and be matched to a read taken just after the reset ends.
+     - serious
+     - Reads are refused for 32 CK after every CK-derived reset, which outlasts
+       every old return at every set point, and halves that no read expects are
+       discarded.
+     - ``resets``, ``tests/cases`` trace
+   * - R2-6
+     - With one chip select per channel nothing defines which core die a command
+       addresses, so the bank state of two or three dies cannot be kept.
+     - moderate
+     - One chip select per tracked die, ``chN_cs[DIES_PER_CHANNEL-1:0]``, and the
+       lowest selected die is addressed.
+     - ``random``, ``tests/cases`` trace

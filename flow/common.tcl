@@ -1,0 +1,104 @@
+# ==============================================================================
+# common.tcl    kit views and checks shared by the OpenROAD stages
+# ==============================================================================
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set out_dir   $::env(OUT_DIR)
+set top       $::env(TOP)
+
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# LVT is the main flavour, and SLVT is offered to repair only.
+source $platform/liberty_suppressions.tcl
+if {![info exists ::skip_views]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+}
+foreach lib [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_SS_*.lib]] {
+  read_liberty $lib
+}
+read_liberty $::env(MACRO_LIB)
+
+# ------------------------------------------------------------------------------
+# Queries that must match
+# ------------------------------------------------------------------------------
+
+# A constraint that names nothing stops the flow, because OpenSTA only warns.
+# Each pattern of a list must match on its own.
+proc strict_query {command args} {
+  set found [uplevel 1 [list ::flow_loose_$command {*}$args]]
+  if {[lsearch -exact $args -quiet] >= 0 || [lsearch -exact $args -of_objects] >= 0} {
+    return $found
+  }
+  set patterns [lindex $args end]
+  set options [lrange $args 0 end-1]
+  if {[llength $args] == 0 || [lindex $options end] eq "-filter"} {
+    return $found
+  }
+  foreach pattern $patterns {
+    if {[llength [uplevel 1 [list ::flow_loose_$command {*}$options -quiet $pattern]]] == 0} {
+      error "$command $pattern matches nothing"
+    }
+  }
+  return $found
+}
+
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  if {[info commands ::flow_loose_$command] eq ""} {
+    rename ::$command ::flow_loose_$command
+    proc ::$command {args} "strict_query $command {*}\$args"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics and layers
+# ------------------------------------------------------------------------------
+
+proc load_timing_setup {} {
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# ------------------------------------------------------------------------------
+# Timing checks
+# ------------------------------------------------------------------------------
+
+# An unclocked register, a loop, a generated clock without a path from its
+# master or an unconstrained endpoint stops the flow. Scan inputs that are
+# still open, and the forwarded clock ports, are no endpoints of a path.
+proc require_clean_setup {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+  set text [sta::redirect_string_end]
+  set faults 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: (.*)} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $section]} {
+      if {[regexp {/SI$} $name] && [[sta::sta_to_db_pin [get_pins $name]] getNet] eq "NULL"} {
+        continue
+      }
+      if {[regexp {^ch[01]_[ad]clk_out$} $name]} {
+        continue
+      }
+    }
+    puts "check_setup: $section $name"
+    incr faults
+  }
+  if {$faults > 0} {
+    error "check_setup found $faults faults"
+  }
+  puts "check_setup: clean"
+}

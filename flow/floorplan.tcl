@@ -1,0 +1,337 @@
+# ==============================================================================
+# floorplan.tcl    L outline, notch, pins, macros and taps
+# ==============================================================================
+
+source flow/common.tcl
+
+read_verilog $out_dir/1_synth.v
+link_design $top
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# Synthesis leaves the scan flops' enables open. The scan inputs stay open
+# until the chains are stitched.
+set scan_enable [$block findNet scan_en]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SE] connect $scan_enable
+    incr scan_flops
+  }
+}
+puts "floorplan: $scan_flops scan flops on scan_en"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The L holds three squares of side S at the starting utilization, counting
+# standard cells and macros. S is a whole number of row pairs, and never less
+# than the channel 0 row of five macros needs.
+set utilization 0.53
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set macro_width   8.36
+set macro_height  28.0
+set channel_width 14.0
+
+# Offsets along a line, rounded up to the 0.054 um site grid so that no
+# channel is narrower than its width.
+proc line_offsets {count macro_width channel_width} {
+  set offsets {}
+  set x 0.0
+  for {set k 0} {$k < $count} {incr k} {
+    lappend offsets $x
+    set next [expr {$x + $macro_width + ($k % 2 ? 0.0 : $channel_width)}]
+    set x [expr {0.054 * ceil($next / 0.054 - 1e-6)}]
+  }
+  return $offsets
+}
+
+set five_width [expr {[lindex [line_offsets 5 $macro_width $channel_width] end] + $macro_width + $channel_width}]
+
+set row_pair 0.54
+set side_from_area [expr {sqrt(($cell_area + $macro_area) / (3.0 * $utilization))}]
+set side_least     [expr {$five_width + 2.0 * 1.08}]
+set side [expr {$row_pair * ceil(max($side_from_area, $side_least) / $row_pair)}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, S from area %.2f um, S %.2f um" \
+  $cell_area $macro_area $side_from_area $side]
+
+# The rows stay 1.08 um inside the die edge, so that the outer rails keep
+# their vias. Along the notch they start on its edge.
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 [expr {2 * $side}] [expr {2 * $side}]] \
+  -core_area [list $margin $margin [expr {2 * $side - $margin}] [expr {2 * $side - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+load_timing_setup
+read_sdc constraints/func.sdc
+require_clean_setup
+
+# ------------------------------------------------------------------------------
+# Notch
+# ------------------------------------------------------------------------------
+
+# The PHY sits in the lower left square. Its rows are cut away, and it is
+# blocked for placement and for routing on every layer.
+set notch [expr {round($side * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $notch + [[$row getSite] getHeight]} {
+    continue
+  }
+  set site  [$row getSite]
+  set name  [$row getName]
+  set y     [$box yMin]
+  set orient [$row getOrient]
+  set sites [expr {([$box xMax] - $notch) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $notch $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+odb::dbBlockage_create $block 0 0 $notch $notch
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer 0 0 $notch $notch
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Each group is spread evenly along its edge segment on one track in three of
+# its two layers, alternating between them. Port names are matched without
+# the escapes that the netlist gives bus bits. Edges are named by the side of the
+# segment on which the block lies.
+proc place_group {patterns edge from to offset layers} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set names {}
+  foreach pattern $patterns {
+    foreach term [$block getBTerms] {
+      set plain [string map {\\ ""} [$term getName]]
+      if {[string match $pattern $plain] && [lsearch -exact $names [$term getName]] < 0} {
+        lappend names [$term getName]
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "pin group $patterns matches no port"
+  }
+  set names [lsort -dictionary $names]
+
+  # Legal positions of every layer, one track in three.
+  set slots {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$edge eq "up" || $edge eq "down"} {
+      set pitch [lindex [$grid getGridPatternX 0] 2]
+      set origin [lindex [$grid getGridPatternX 0] 0]
+    } else {
+      set pitch [lindex [$grid getGridPatternY 0] 2]
+      set origin [lindex [$grid getGridPatternY 0] 0]
+    }
+    set step [expr {3 * $pitch}]
+    set first [expr {$origin + $step * int(ceil(($from * $dbu - $origin) / double($step)))}]
+    for {set position $first} {$position <= $to * $dbu - $step} {incr position $step} {
+      lappend slots [list $position $layer_name]
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+  if {[llength $names] > [llength $slots]} {
+    error "pin group $patterns needs [llength $names] slots and has [llength $slots]"
+  }
+
+  set ratio [expr {double([llength $slots]) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    lassign [lindex $slots [expr {int($index * $ratio + $ratio / 2)}]] position layer_name
+    set layer [$tech findLayer $layer_name]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set depth [expr {4 * $width}]
+    set along [expr {$position / double($dbu)}]
+    switch $edge {
+      up    { set location [list $along [expr {$offset + $depth / 2}]]; set size [list $width $depth] }
+      down  { set location [list $along [expr {$offset - $depth / 2}]]; set size [list $width $depth] }
+      right { set location [list [expr {$offset + $depth / 2}] $along]; set size [list $depth $width] }
+      left  { set location [list [expr {$offset - $depth / 2}] $along]; set size [list $depth $width] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -placed_status
+    incr index
+  }
+  return [llength $names]
+}
+
+set full [expr {2 * $side}]
+
+# PHY ports on the two inner edges of the notch
+place_group {ch0_ca* ch0_cs* ch0_wr_* ch0_rd_* ch0_dclk_out} up    0 [expr {$side - 3.0}] $side {M5 M7}
+place_group {ch1_ca* ch1_cs* ch1_wr_* ch1_rd_* ch1_dclk_out} right 0 $side $side {M4 M6}
+
+# Array buses on the two long outer edges
+place_group {ch0_arr_* ch0_aclk_out} down 0 $full $full {M5 M7}
+place_group {ch1_arr_* ch1_aclk_out} left 0 $full $full {M4 M6}
+
+# ck at the inner corner of the notch
+place_group {ck} up [expr {$side - 2.0}] $side $side {M5}
+
+# Test, rosc and reset ports on the short outer edges, each arm's scan chains
+# beside it
+set scan_upper {}
+set scan_right {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  foreach port {scan_in scan_out} {
+    if {$chain < 16} {
+      lappend scan_upper "$port\\\[$chain\\\]"
+    } else {
+      lappend scan_right "$port\\\[$chain\\\]"
+    }
+  }
+}
+place_group [list test_mode scan_en sclk {*}$scan_upper] right $side $full 0 {M4 M6}
+place_group [list rosc *_rst_n {*}$scan_right] up $side $full 0 {M5 M7}
+
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$term getName] has no pin"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Macros stand in pin-facing pairs, MY (pins on the right) beside R0 (pins on
+# the left), around a shared channel, and pairs stand back to back. A line of
+# macros ends with a channel. Channel 0 takes its larger unit's macros in a row
+# of five above its PHY band and the other unit's in a row of four above that.
+# Channel 1 takes three columns of three beside its PHY band, larger unit first.
+proc macro_units {channel} {
+  set units {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+      continue
+    }
+    set path [split [$inst getName] .]
+    set level [lsearch -glob $path "*$channel"]
+    if {$level < 0} {
+      continue
+    }
+    regsub {\\?\[[0-9]+\\?\]$} [lindex $path [expr {$level + 1}]] {} unit
+    dict lappend units $unit $inst
+  }
+  set sorted {}
+  foreach unit [lsort [dict keys $units]] {
+    lappend sorted [lsort -command compare_names [dict get $units $unit]]
+  }
+  return [lsort -command compare_sizes $sorted]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc compare_sizes {a b} {
+  return [expr {[llength $b] - [llength $a]}]
+}
+
+proc place_macro {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+set macro_pitch_y [expr {0.27 * ceil($macro_height / 0.27)}]
+
+set channel0 [macro_units ch0]
+if {[llength [lindex $channel0 0]] != 5 || [llength [lindex $channel0 1]] != 4} {
+  error "channel 0 macros are not a unit of five and a unit of four"
+}
+set phy_band0 [expr {0.27 * round(($side - 2 * $macro_pitch_y) / 2.0 / 0.27)}]
+set y [expr {$side + $phy_band0}]
+foreach unit $channel0 {
+  foreach inst $unit x [line_offsets [llength $unit] $macro_width $channel_width] {
+    set orient [expr {[lsearch $unit $inst] % 2 ? "R0" : "MY"}]
+    place_macro $inst [expr {$margin + $x}] $y $orient
+  }
+  set y [expr {$y + $macro_pitch_y}]
+}
+
+set channel1 [concat {*}[macro_units ch1]]
+if {[llength $channel1] != 9} {
+  error "channel 1 has [llength $channel1] macros, not nine"
+}
+set columns [line_offsets 3 $macro_width $channel_width]
+set three_width [expr {[lindex $columns 2] + $macro_width + $channel_width}]
+set phy_band1 [expr {0.054 * round(($side - $three_width) / 2.0 / 0.054)}]
+for {set k 0} {$k < 9} {incr k} {
+  set column [expr {$k / 3}]
+  set orient [expr {$column % 2 ? "R0" : "MY"}]
+  set x [expr {$side + $phy_band1 + [lindex $columns $column]}]
+  place_macro [lindex $channel1 $k] $x [expr {$margin + ($k % 3) * $macro_pitch_y}] $orient
+}
+
+# Every macro inside the L, off the notch and clear of its neighbours.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set die [$block getDieArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macro [$inst getName] lies outside the die"
+  }
+  if {[$box xMin] < $notch && [$box yMin] < $notch} {
+    error "macro [$inst getName] lies in the notch"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro [$inst getName] is not placed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0 -halo_width_y 0
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+
+report_design_area
+write_db $out_dir/2_floorplan.odb

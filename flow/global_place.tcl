@@ -1,0 +1,39 @@
+# ==============================================================================
+# global_place.tcl    timing-driven global placement
+# ==============================================================================
+
+source flow/common.tcl
+
+read_db $out_dir/3_pdn.odb
+load_timing_setup
+read_sdc constraints/func.sdc
+require_clean_setup
+
+# ------------------------------------------------------------------------------
+# Cells offered to the placer's repair
+# ------------------------------------------------------------------------------
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# No cell may have its centre in the notch. Overlaps at its edge are left
+# to the legalizer, since the notch has no rows.
+set block [ord::get_db_block]
+set notch [expr {[[$block getDieArea] xMax] / 2}]
+set inside 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $notch && ([$box yMin] + [$box yMax]) / 2 < $notch} {
+    incr inside
+  }
+}
+if {$inside > 0} {
+  error "$inside instances lie in the notch"
+}
+
+write_db $out_dir/4_1_global_place.odb

@@ -1,0 +1,313 @@
+# ==============================================================================
+# check_floorplan.tcl    placed database against the floorplan and scan plan
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set die   [$block getDieArea]
+set full  [expr {[$die xMax] / $dbu}]
+set side  [expr {$full / 2}]
+set faults 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::faults
+}
+
+proc note {message} {
+  puts "check_floorplan: $message"
+}
+
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [$die yMax]} {
+  fail "die is not a square from the origin"
+}
+
+# ------------------------------------------------------------------------------
+# Utilization on the L
+# ------------------------------------------------------------------------------
+
+# Standard cells without taps, and macros, over the three squares. Below 53%
+# the side must be the least that channel 0's row of five macros allows.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / (3 * $side * $side)}]
+note [format "S %.2f um, cells %.0f um2, macros %.0f um2, utilization on the L %.1f%%" \
+  $side $cell_area $macro_area [expr {100 * $utilization}]]
+set least_side 86.4
+if {$utilization > 0.56} {
+  fail [format "utilization %.1f%% is over the starting 53%%" [expr {100 * $utilization}]]
+} elseif {$utilization < 0.50 && $side > $least_side + 0.6} {
+  fail [format "utilization %.1f%% with S %.2f um above the macro row's %.2f um" \
+    [expr {100 * $utilization}] $side $least_side]
+}
+
+# ------------------------------------------------------------------------------
+# Notch
+# ------------------------------------------------------------------------------
+
+set notch [expr {round($side * $dbu)}]
+# A cell's centre, since a globally placed cell may still overlap the edge.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $notch && ([$box yMin] + [$box yMax]) / 2 < $notch} {
+    fail "[$inst getName] is placed in the notch"
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $notch && [$box yMin] < $notch} {
+    fail "row [$row getName] reaches into the notch"
+  }
+}
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $notch && [$box yMax] >= $notch} {
+    set blocked 1
+  }
+}
+if {!$blocked} {
+  fail "the notch has no placement blockage"
+}
+
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $notch && [$box yMax] >= $notch} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [lsearch -exact $obstructed [$layer getName]] < 0} {
+    fail "the notch is not blocked on [$layer getName]"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Group, edge (fixed coordinate and the span along it, in units of S) and layers.
+set plan {
+  {ch0_phy  {^ch0_(ca|cs|wr_|rd_|dclk_out)}   y 1 {0 1} {M5 M7}}
+  {ch1_phy  {^ch1_(ca|cs|wr_|rd_|dclk_out)}   x 1 {0 1} {M4 M6}}
+  {ch0_arr  {^ch0_(arr_|aclk_out)}            y 2 {0 2} {M5 M7}}
+  {ch1_arr  {^ch1_(arr_|aclk_out)}            x 2 {0 2} {M4 M6}}
+  {ck       {^ck$}                            y 1 {0.95 1} {M5 M7}}
+  {test     {^(test_mode|scan_en|sclk|scan_(in|out)\\?\[([0-9]|1[0-5])\\?\])$} x 0 {1 2} {M4 M6}}
+  {refresh  {^(rosc|.*_rst_n|scan_(in|out)\\?\[(1[6-9]|2[0-9]|3[01])\\?\])$}  y 0 {1 2} {M5 M7}}
+}
+set counts {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M7"} {
+          fail "supply port $name has a pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set group ""
+  foreach entry $plan {
+    lassign $entry label pattern axis at span layers
+    if {[regexp $pattern $name]} {
+      set group $label
+      break
+    }
+  }
+  if {$group eq ""} {
+    fail "port $name belongs to no pin group"
+    continue
+  }
+  dict incr counts $group
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[lsearch -exact $layers $layer] < 0} {
+        fail "port $name is on $layer, not on $layers"
+      }
+      set edge [expr {$at * $side}]
+      if {$axis eq "y"} {
+        set fixed [list [$box yMin] [$box yMax]]
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      } else {
+        set fixed [list [$box xMin] [$box xMax]]
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      set touches [expr {[lindex $fixed 0] / $dbu <= $edge + 0.01 && [lindex $fixed 1] / $dbu >= $edge - 0.01}]
+      set within [expr {$along >= [lindex $span 0] * $side && $along <= [lindex $span 1] * $side}]
+      if {!$touches || !$within} {
+        fail "port $name is off its $group edge"
+      }
+    }
+  }
+}
+dict for {group count} $counts {
+  note "pins $group $count"
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Orientation R0 or MY, pins facing a free channel of at least 14 um that a
+# partner of the other orientation closes or the die edge ends. Channel 0 has
+# two rows (five and four) in the upper arm, channel 1 three columns of three
+# in the right arm.
+set channel_least 14.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 18} {
+  fail "[llength $macros] macros, not 18"
+}
+set upper_rows {}
+set right_columns {}
+foreach inst $macros {
+  set name   [$inst getName]
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed"
+  }
+  if {$orient ni {R0 MY}} {
+    fail "macro $name stands $orient"
+    continue
+  }
+  if {[string match *ch0.* $name]} {
+    if {[$box yMin] < $notch} {
+      fail "channel 0 macro $name is outside the upper arm"
+    }
+    dict lappend upper_rows [$box yMin] $inst
+  } else {
+    if {[$box xMin] < $notch || [$box yMax] > $notch} {
+      fail "channel 1 macro $name is outside the right arm"
+    }
+    dict lappend right_columns [$box xMin] $inst
+  }
+
+  # Free space in front of the pin edge, up to the nearest facing macro.
+  if {$orient eq "R0"} {
+    set front [$box xMin]
+    set reach [expr {$front - [$die xMin]}]
+  } else {
+    set front [$box xMax]
+    set reach [expr {[$die xMax] - $front}]
+  }
+  set partner ""
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other eq $inst || [$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} {
+      continue
+    }
+    if {$orient eq "R0" && [$obox xMax] <= $front && $front - [$obox xMax] < $reach} {
+      set reach [expr {$front - [$obox xMax]}]
+      set partner $other
+    }
+    if {$orient eq "MY" && [$obox xMin] >= $front && [$obox xMin] - $front < $reach} {
+      set reach [expr {[$obox xMin] - $front}]
+      set partner $other
+    }
+  }
+  if {$reach / $dbu < $channel_least} {
+    fail [format "macro %s faces a channel of %.2f um" $name [expr {$reach / $dbu}]]
+  }
+  if {$partner ne "" && [$partner getOrient] eq $orient} {
+    fail "macro $name faces the back of [$partner getName]"
+  }
+}
+set sizes {}
+dict for {y row} $upper_rows {
+  lappend sizes [llength $row]
+}
+if {[lsort -integer $sizes] ne {4 5}} {
+  fail "channel 0 rows hold $sizes macros, not five and four"
+}
+set sizes {}
+dict for {x column} $right_columns {
+  lappend sizes [llength $column]
+}
+if {$sizes ne {3 3 3}} {
+  fail "channel 1 columns hold $sizes macros, not three of three"
+}
+note "macros: channel 0 rows [dict size $upper_rows], channel 1 columns [dict size $right_columns]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "supply net [$net getName] uses [$layer getName]"
+      }
+    }
+  }
+}
+if {[$block getMaxRoutingLayer] > $top_level || [$block getMaxRoutingLayer] <= 0} {
+  fail "the block's top routing layer is level [$block getMaxRoutingLayer], not M7"
+}
+
+# ------------------------------------------------------------------------------
+# Scan plan
+# ------------------------------------------------------------------------------
+
+# Every flop is a scan flop on scan_en, but the first stages of synchronizers
+# and the flops with an asynchronous reset, which have no scan twin in ASAP7.
+set scan 0
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+      fail "scan flop [$inst getName] is not on scan_en"
+    }
+  } elseif {[string match DFFASRHQN* $master]} {
+    incr plain
+  } elseif {[string match DFF* $master]} {
+    incr plain
+    if {![string match *u_stage1 [$inst getName]]} {
+      fail "flop [$inst getName] has no scan twin"
+    }
+  }
+}
+note "scan flops $scan, plain flops $plain"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$faults > 0} {
+  puts "FAIL check_floorplan: $faults faults"
+  exit 1
+}
+puts "PASS check_floorplan"

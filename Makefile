@@ -18,7 +18,9 @@ OPENROAD := $(PIN) openroad -no_init -exit
 STAMP    := scripts/stamp.sh
 STAMPS   := $(OUT_DIR)/stamps
 
+.PHONY: cts global_route route fill final gds handoff signoff sources clock_report check_final layout_figure
 .PHONY: all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
+.PHONY: scan scan_sim
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,8 +45,29 @@ $(STAMPS)/pdn: FORCE
 $(STAMPS)/global_place: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/global_place.tcl constraints/func.sdc
 
+$(STAMPS)/scan: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/scan.tcl
+
 $(STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/place.tcl constraints/func.sdc
+
+$(STAMPS)/cts: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/cts.tcl constraints/func.sdc
+
+$(STAMPS)/global_route: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/global_route.tcl constraints/func.sdc
+
+$(STAMPS)/route: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/route.tcl
+
+$(STAMPS)/fill: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/fill.tcl
+
+$(STAMPS)/eco: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/eco.tcl constraints/func.sdc
+
+$(STAMPS)/gds: FORCE
+	@$(STAMP) $@ flow/gds.py
 
 # ------------------------------------------------------------------------------
 # Kit views
@@ -76,14 +99,44 @@ $(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/2_floorplan.odb $(STAMPS)/pdn
 $(OUT_DIR)/4_1_global_place.odb: $(OUT_DIR)/3_pdn.odb $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl > $(OUT_DIR)/logs/4_1_global_place.log 2>&1 || (tail -20 $(OUT_DIR)/logs/4_1_global_place.log; exit 1)
 
-$(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_1_global_place.odb $(STAMPS)/place
+$(OUT_DIR)/4_2_scan.odb: $(OUT_DIR)/4_1_global_place.odb $(STAMPS)/scan
+	$(OPENROAD) flow/scan.tcl > $(OUT_DIR)/logs/4_2_scan.log 2>&1 || (tail -20 $(OUT_DIR)/logs/4_2_scan.log; exit 1)
+
+$(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_2_scan.odb $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(OUT_DIR)/logs/4_place.log 2>&1 || (tail -20 $(OUT_DIR)/logs/4_place.log; exit 1)
+
+$(OUT_DIR)/5_cts.odb: $(OUT_DIR)/4_place.odb $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(OUT_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_cts.log; exit 1)
+
+$(OUT_DIR)/6_1_grt.odb: $(OUT_DIR)/5_cts.odb $(STAMPS)/global_route
+	$(OPENROAD) flow/global_route.tcl > $(OUT_DIR)/logs/6_1_grt.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_1_grt.log; exit 1)
+
+$(OUT_DIR)/6_2_route.odb: $(OUT_DIR)/6_1_grt.odb $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(OUT_DIR)/logs/6_2_route.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_2_route.log; exit 1)
+
+$(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
+	$(OPENROAD) flow/fill.tcl > $(OUT_DIR)/logs/6_3_fill.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_3_fill.log; exit 1)
+
+# The ECO stage writes the final database, its DEF, netlist and SPEF.
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/6_final.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_final.log; exit 1)
+
+$(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(STAMPS)/gds
+	$(PIN) klayout -zz -rd def_file=$(OUT_DIR)/6_final.def -rd gds_file=$@ -r flow/gds.py \
+	  > $(OUT_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_gds.log; exit 1)
 
 synth:        $(OUT_DIR)/1_synth.v
 floorplan:    $(OUT_DIR)/2_floorplan.odb
 pdn:          $(OUT_DIR)/3_pdn.odb
 global_place: $(OUT_DIR)/4_1_global_place.odb
+scan:         $(OUT_DIR)/4_2_scan.odb
 place:        $(OUT_DIR)/4_place.odb
+cts:          $(OUT_DIR)/5_cts.odb
+global_route: $(OUT_DIR)/6_1_grt.odb
+route:        $(OUT_DIR)/6_2_route.odb
+fill:         $(OUT_DIR)/6_3_fill.odb
+final:        $(OUT_DIR)/6_final.odb
+gds:          $(OUT_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -102,8 +155,75 @@ early: $(PLACED)
 
 ci: check_floorplan early
 
+# Scan shift through every chain of the placed netlist, or of another
+# database's (SCAN_DB=build/odell_dsq/6_final.odb) or netlist's.
+SCAN_DB      ?= $(OUT_DIR)/4_place.odb
+SCAN_NETLIST ?= $(OUT_DIR)/scan_sim/$(basename $(notdir $(SCAN_DB))).v
+
+$(OUT_DIR)/scan_sim/%.v: $(OUT_DIR)/%.odb
+	mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(OUT_DIR)/logs/scan_netlist.log 2>&1 || (tail -20 $(OUT_DIR)/logs/scan_netlist.log; exit 1)
+
+scan_sim: $(SCAN_NETLIST)
+	scripts/scan_sim.sh $(SCAN_NETLIST) $(OUT_DIR)/scan_chains.tsv $(OUT_DIR)/scan_sim
+
+# OpenROAD's save_image fails without a display, so both pictures are drawn
+# by KLayout from a DEF or the GDS.
 figure: $(OUT_DIR)/4_place.odb
-	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -gui -exit scripts/placement_figure.tcl > $(OUT_DIR)/logs/figure.log 2>&1
+	$(OPENROAD) scripts/placement_figure.tcl > $(OUT_DIR)/logs/figure.log 2>&1
+	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/4_place.def -rd png_file=doc/figures/placement.png \
+	  -rd layers=100/0,235/0 -r scripts/layout_figure.py >> $(OUT_DIR)/logs/figure.log 2>&1
+
+layout_figure: $(OUT_DIR)/6_final.gds
+	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/6_final.gds -rd png_file=doc/figures/layout.png \
+	  -r scripts/layout_figure.py > $(OUT_DIR)/logs/layout_figure.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+handoff: $(OUT_DIR)/6_final.gds
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(OUT_DIR)/logs/handoff_$$corner.log 2>&1 || \
+	    { tail -20 $(OUT_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The clock script reads the final database with its SPEF, one corner a
+# session. Another stage's database can be named, with CLOCK_SPEF= empty for
+# placement estimates.
+CLOCKED    ?= $(OUT_DIR)/6_final.odb
+CLOCK_SPEF ?= $(OUT_DIR)/6_final.spef
+
+clock_report: $(CLOCKED)
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCKED) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	    $(OPENROAD) scripts/clock_report.tcl > $(OUT_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $(OUT_DIR)/logs/clock_report_$$corner.log; \
+	done; exit $$status
+
+check_final: $(OUT_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check_floorplan PLACED=$(OUT_DIR)/6_final.odb
+
+# The IR-drop feed points follow the grid, so they are written again from
+# the database before each sign-off run.
+sources: $(OUT_DIR)/3_pdn.odb
+	SOURCES_DB=$(OUT_DIR)/3_pdn.odb SOURCES_TOML=signoff/$(TOP).sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl > $(OUT_DIR)/logs/sources.log 2>&1 || (tail -5 $(OUT_DIR)/logs/sources.log; exit 1)
+
+# The project's own checks that follow the sign-off run. Each is a make
+# target, and every one runs even when another fails.
+SIGNOFF_CHECKS := clock_report check_final
+
+signoff: $(OUT_DIR)/6_final.gds sources
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(OUT_DIR)

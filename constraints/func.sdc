@@ -96,6 +96,20 @@ set_max_delay 938 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# scan_en is 0, so scan_in reaches only deselected SI pins and scan_out shows
+# a register that nothing outside samples. Both are static in this mode and,
+# like the resets, keep a bound of one ck period with no hold check.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_max_delay 938 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 938 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 

@@ -460,13 +460,18 @@ Reset           Outcome
 ``rosc_rst_n``  Self-refresh outputs 0. The other domains are unaffected.
 ==============  ==============================================================
 
-A write is either sent whole, as its write slots with data, or cancelled whole.
-A read either returns its own data or returns nothing. When the CK, DCLK and
-ACLK domains are all out of reset, RD16, RD32 and MRR are refused with REFUSED
-for the next 32 CK edges. That read quiet time outlasts the 18 ns access time
-of every read sent before the reset at every set point, so no read taken after
-it can be given old data. Every other command is taken from the first edge after
-the reset ends.
+Each write word is either sent with its own command, data and masks, or not
+at all. Only a CK or DCLK reset can cut a WR32 between its two words, and then
+the word not yet sent is dropped. A read either returns its own data or returns
+nothing.
+
+When the CK, DCLK and ACLK domains are all out of reset, RD16, RD32 and MRR are
+refused with REFUSED for the next 32 CK edges. That read quiet time outlasts the
+18 ns access time of every read sent before the reset at every set point, so no
+read taken after it can be given old data. While writes kept through an ACLK
+reset are still in the write buffer, ACT, PRE, REF, WR16 and WR32 are refused
+with REFUSED too, so that no row command overtakes them. Every other command is
+taken from the first edge after the reset ends.
 
 8. Test mode
 ============

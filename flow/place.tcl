@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $out_dir/4_1_global_place.odb
+read_db $out_dir/4_2_scan.odb
 load_timing_setup
 read_sdc constraints/func.sdc
 

@@ -50,6 +50,9 @@ read_slang --top $top {*}$parameters {*}$sources
 
 hierarchy -check -top $top
 
+# Assertions are for simulation.
+chformal -remove
+
 # read_slang flattens, so the flops that the synchronizer and reset wrappers
 # instantiate are marked here to keep them out of the scan swap.
 setattr -set dsq_plain_flop 1 t:DFF*
@@ -58,12 +61,15 @@ setattr -set dsq_plain_flop 1 t:DFF*
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
-synth -top $top -flatten -noabc
+# Registers are kept out of the memories' read ports, where they would be
+# moved to the address side and lose their RTL names.
+synth -top $top -flatten -noabc -nordff
 opt -purge
 
-# Registers keep their RTL names, one cell a bit.
+# Registers keep their RTL names, one cell a bit. The fine-grained flop types
+# are in capitals ($_SDFFE_PP0P_ and the like).
 splitnets
-yosys rename -wire t:\$*dff*
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # ------------------------------------------------------------------------------
 # Mapping

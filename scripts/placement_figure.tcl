@@ -1,10 +1,6 @@
 # ==============================================================================
-# placement_figure.tcl    picture of the placed block
+# placement_figure.tcl    DEF of the placed block for its picture
 # ==============================================================================
 
-read_db build/odell_dsq/4_place.odb
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.25 [file normalize doc/figures/placement.png]
+read_db $::env(OUT_DIR)/4_place.odb
+write_def $::env(OUT_DIR)/4_place.def

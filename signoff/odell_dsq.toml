@@ -2,11 +2,12 @@
 # odell_dsq.toml    odell-dsq sign-off configuration
 # ==============================================================================
 
-include = "signoff/odell_dsq.limits.toml"
+include = ["signoff/odell_dsq.limits.toml", "signoff/odell_dsq.sources.toml"]
 
 [files]
 synth = "build/odell_dsq/1_synth.v"
-odb   = "build/odell_dsq/4_place.odb"
+odb   = "build/odell_dsq/6_final.odb"
+gds   = "build/odell_dsq/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -45,5 +46,10 @@ reason = "domain resets, asserted asynchronously and released through their own 
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "scan flops replace plain flops in synthesis, and the chains are stitched after placement"
+stage  = "layout"
+reason = "synthesis leaves SE and SI of the scan flops open, the floorplan joins SE to scan_en, and the chains from scan_in to scan_out are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another, open while that tree's clock is low"

@@ -1,0 +1,495 @@
+# ==============================================================================
+# cts.tcl    clock trees, root delay chains and post-tree repair
+# ==============================================================================
+
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $out_dir/4_place.odb
+load_timing_setup
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# The platform's clock wire estimate (51 ohm/um) is far above what the tree's
+# own layers give, so clock nets are estimated as M5.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}
+
+proc mux_of_clock {clock} {
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  if {[get_property $source is_port]} {
+    set net [[ord::get_db_block] findNet [get_full_name $source]]
+    foreach iterm [$net getITerms] {
+      if {[string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+    error "clock $clock reaches no test multiplexer"
+  }
+  return [[sta::sta_to_db_pin $source] getInst]
+}
+
+set ck_mux   [mux_of_clock ck]
+set dclk_mux [mux_of_clock dclk]
+set aclk_mux [mux_of_clock aclk]
+set ck_root  [output_net $ck_mux]
+
+# The flops that make DCLK and ACLK are part of those trees, so they are
+# clocked from the CK root ahead of its chain.
+set divider_flops {}
+foreach mux [list $dclk_mux $aclk_mux] {
+  set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+  while {[[$driver getInst] findITerm CLK] eq "NULL"} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  lappend divider_flops [$driver getInst]
+}
+puts "cts: divider flops [lmap flop $divider_flops {$flop getName}]"
+
+# ------------------------------------------------------------------------------
+# Crossing registers
+# ------------------------------------------------------------------------------
+
+# CK registers that launch into or capture from DCLK and ACLK registers,
+# found by tracing the data paths between the domains.
+set fast_data    [all_registers -clock {dclk aclk} -data_pins]
+set fast_outputs [all_registers -clock {dclk aclk} -output_pins]
+set launch  [get_fanin  -to   $fast_data    -startpoints_only -only_cells -flat]
+set capture [get_fanout -from $fast_outputs -endpoints_only   -only_cells -flat]
+
+set ck_registers {}
+foreach cell [all_registers -clock ck -cells] {
+  dict set ck_registers [get_full_name $cell] 1
+}
+set crossing {}
+foreach cell [concat $launch $capture] {
+  set name [get_full_name $cell]
+  if {[dict exists $ck_registers $name]} {
+    dict set crossing $name 1
+  }
+}
+foreach flop $divider_flops {
+  dict unset crossing [$flop getName]
+}
+
+# A crossing register behind a clock gate moves with its gate, and so do the
+# gate's other registers.
+set cross_loads {}
+set cross_gates {}
+foreach pin [all_registers -clock ck -clock_pins] {
+  if {![dict exists $crossing [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict set cross_gates [$driver getInst] 1
+  } else {
+    lappend cross_loads $pin
+  }
+}
+foreach gate [dict keys $cross_gates] {
+  lappend cross_loads [get_pins [$gate getName]/CLK]
+}
+
+set cross_pins {}
+foreach pin [all_registers -clock ck -clock_pins] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {[dict exists $crossing [get_full_name [$pin instance]]] || [dict exists $cross_gates [$driver getInst]]} {
+    lappend cross_pins $pin
+  }
+}
+puts "cts: [dict size $crossing] crossing CK registers, [dict size $cross_gates] clock gates with them, [llength $cross_pins] registers on the crossing branch"
+
+# The crossing branch gets a root of its own, moved to the CK root once the
+# trees are built. Its cell is kept out of the tree's buffer list, because
+# the tree builder skips a net that already holds one of its own buffers.
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$ck_root getName]] \
+  -load_pins $cross_loads -buffer_name ck_cross_root -net_name ck_cross
+set cross_root [[[[sta::sta_to_db_pin [lindex $cross_loads 0]] getNet] getFirstOutput] getInst]
+
+# ------------------------------------------------------------------------------
+# SRAM clocks off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, so their clock pins join the DCLK register tree
+# after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [[output_net $dclk_mux] getName]} {
+      error "[$inst getName]/$pin is not on the DCLK root"
+    }
+    $iterm disconnect
+    lappend sram_pins $iterm
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins set aside"
+
+# ------------------------------------------------------------------------------
+# Clock tree synthesis
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
+
+# ------------------------------------------------------------------------------
+# Branches moved to the CK root
+# ------------------------------------------------------------------------------
+
+foreach iterm [list [$cross_root findITerm A] {*}[lmap flop $divider_flops {$flop findITerm CLK}]] {
+  $iterm disconnect
+  $iterm connect $ck_root
+}
+
+# ------------------------------------------------------------------------------
+# Leaf buffers on their nearest branch
+# ------------------------------------------------------------------------------
+
+# With sparse sinks over the L, the tree builder can hang a leaf buffer from a
+# branch across the die, and such a leaf arrives up to 100 ps after its
+# neighbours. Each leaf buffer moves to the branch net of the same level whose
+# driver is nearest, when that saves more than 20 um of wire.
+proc distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {double(abs($xa - $xb) + abs($ya - $yb)) / $::dbu}]
+}
+
+proc reparent {root skip} {
+  set depth [dict create $root 0]
+  set queue [list $root]
+  set leaves {}
+  set branches {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $skip $inst] >= 0} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          dict set depth $next [expr {[dict get $depth $net] + 1}]
+          lappend queue $next
+          dict set branches $net 1
+        }
+      } elseif {[string match *DF* $master]} {
+        dict set leaves $net 1
+      }
+    }
+  }
+
+  set moved 0
+  foreach leaf [dict keys $leaves] {
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set level [dict get $depth $parent]
+    set best $parent
+    set best_distance [distance [[$parent getFirstOutput] getInst] $buffer]
+    set first_distance $best_distance
+    foreach candidate [dict keys $branches] {
+      if {[dict get $depth $candidate] != $level || [dict exists $leaves $candidate]} {
+        continue
+      }
+      set candidate_distance [distance [[$candidate getFirstOutput] getInst] $buffer]
+      if {$candidate_distance < $best_distance} {
+        set best $candidate
+        set best_distance $candidate_distance
+      }
+    }
+    if {$best ne $parent && $first_distance - $best_distance > 20.0} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+  puts "cts: [dict size $leaves] leaf nets below [$root getName], $moved moved"
+}
+
+reparent $ck_root [list $cross_root]
+reparent [output_net $cross_root] {}
+reparent [output_net $dclk_mux] {}
+reparent [output_net $aclk_mux] {}
+
+# ------------------------------------------------------------------------------
+# SRAM clock branch
+# ------------------------------------------------------------------------------
+
+# The ungated DCLK registers are too few and too scattered to carry the SRAMs
+# from their leaves, so the SRAMs get a branch of their own from the DCLK root:
+# one buffer per arm and one beside each macro's clock pins. Its own chain
+# sets its arrival.
+set dclk_root [output_net $dclk_mux]
+foreach iterm $sram_pins {
+  $iterm connect $dclk_root
+}
+
+proc sta_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+}
+
+set sram_roots {}
+foreach channel {ch0 ch1} {
+  set arm {}
+  foreach iterm $sram_pins {
+    if {[string match "*u_${channel}.*" [[$iterm getInst] getName]]} {
+      lappend arm $iterm
+    }
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$dclk_root getName]] \
+    -load_pins [sta_pins $arm] -location [centre $arm] \
+    -buffer_name dclk_sram_$channel -net_name dclk_sram_$channel
+  lappend sram_roots [[[lindex $arm 0] getNet] getFirstOutput]
+  set macros {}
+  foreach iterm $arm {
+    dict lappend macros [$iterm getInst] $iterm
+  }
+  dict for {macro pins} $macros {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $pins 0] getNet] getName]] \
+      -load_pins [sta_pins $pins] -location [centre $pins] \
+      -buffer_name dclk_sram_leaf -net_name dclk_sram_leaf
+  }
+}
+set sram_roots [lmap iterm $sram_roots {$iterm getInst}]
+
+# ------------------------------------------------------------------------------
+# Root delay chains
+# ------------------------------------------------------------------------------
+
+# Mean arrival of a group of clock pins at SS, in ps. The session holds SS
+# and FF, so the late arrival is the SS one, and the SDC's 5% late derate is
+# taken out to give the midpoint of early and late.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set total [expr {$total + [$path arrival]}]
+  }
+  return [expr {1e12 * $total / [llength $pins] / 1.05}]
+}
+
+# Delay stages go in at the root, between its driver and the tree, until the
+# group's mean arrival is within half a stage of its target. Each round adds
+# as many stages as the last measured stage delay asks for.
+proc lengthen {root keep pins target name} {
+  set stage 0
+  set step 25.0
+  set last ""
+  while {1} {
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    if {$last ne "" && $added > 0} {
+      set step [expr {max(10.0, ($mean - $last) / $added)}]
+    }
+    puts [format "cts: %s chain %d stages, mean arrival %.1f ps, target %.0f ps" $name $stage $mean $target]
+    set added [expr {int(round(($target - $mean) / $step))}]
+    if {$added <= 0 || $stage >= 40} {
+      return $mean
+    }
+    set last $mean
+    for {set k 0} {$k < $added} {incr k} {
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"] {
+        if {[lsearch -exact $keep [[sta::sta_to_db_pin $pin] getInst]] < 0} {
+          lappend loads $pin
+        }
+      }
+      lassign [[$root getFirstOutput] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$root getName]] -load_pins $loads \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+      incr stage
+    }
+  }
+}
+
+# Leaf buffers that arrive early get delay stages at their input, so that
+# every leaf of a group lies within 20 ps of the group's latest one, give or
+# take half a stage. The root chains below then set the group's mean.
+proc balance {pins name} {
+  set floor ""
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach pin $pins {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] [$path arrival]
+    }
+    set means {}
+    dict for {driver times} $leaves {
+      dict set means $driver [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times] / 1.05}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$floor eq ""} {
+      set floor [expr {$latest - 20.0}]
+    }
+    set added 0
+    dict for {driver mean} $means {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set input [$inst findITerm A]
+      } elseif {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+      } else {
+        continue
+      }
+      set stages [expr {int(round(($floor - $mean) / 26.0))}]
+      for {set k 0} {$k < $stages} {incr k} {
+        lassign [$input getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
+          -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+          -buffer_name ${name}_balance -net_name ${name}_balance
+        incr added
+      }
+    }
+    puts [format "cts: %s balance round %d, latest leaf %.1f ps, %d stages added" $name $round $latest $added]
+    if {$added == 0} {
+      return
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+
+set ck_pins {}
+foreach pin [all_registers -clock ck -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[lsearch -exact $cross_pins $pin] < 0 && [lsearch -exact $divider_flops $inst] < 0} {
+    lappend ck_pins $pin
+  }
+}
+set aclk_pins  [all_registers -clock aclk -clock_pins]
+set sram_clock_pins [sta_pins $sram_pins]
+set dclk_pins {}
+foreach pin [all_registers -clock dclk -clock_pins] {
+  if {[lsearch -exact $sram_clock_pins $pin] < 0} {
+    lappend dclk_pins $pin
+  }
+}
+
+balance $ck_pins ck
+balance $cross_pins ck_cross
+balance $dclk_pins dclk
+balance $sram_clock_pins dclk_sram
+balance $aclk_pins aclk
+
+lengthen $ck_root [concat $cross_root $divider_flops] $ck_pins 350 ck
+lengthen $dclk_root $sram_roots $dclk_pins 420 dclk
+lengthen [output_net $aclk_mux] {} $aclk_pins 420 aclk
+
+lengthen [output_net $cross_root] {} $cross_pins 385 ck_cross
+# The SRAMs need 50 ps of hold on every input, so their branch arrives 40 ps
+# before the DCLK registers, which meets most of that without hold buffers.
+# Their inputs have most of a DCLK period of setup to give.
+set others {}
+foreach iterm [$dclk_root getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $sram_roots [$iterm getInst]] < 0} {
+    lappend others [$iterm getInst]
+  }
+}
+lengthen $dclk_root $others $sram_clock_pins 380 dclk_sram
+
+write_db $out_dir/5_1_cts_tree.odb
+
+# ------------------------------------------------------------------------------
+# Timing repair with the trees as built
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival, so the SDC is read again
+# now that the trees exist.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/5_cts.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out_dir/reports/5_cts_timing.rpt
+set handle [open $report w]
+puts $handle "Timing after the clock trees, SS and FF, placement parasitics"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach clock {ck dclk aclk rosc} {
+  report_checks -path_delay max -path_group $clock -group_path_count 3 \
+    -fields {fanout slew capacitance} -digits 1 >> $report
+}
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  incr cells
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set handle [open $report a]
+puts $handle [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $handle

@@ -1,0 +1,135 @@
+# ==============================================================================
+# eco.tcl    incremental timing repair on the routed block
+# ==============================================================================
+
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $out_dir/6_3_fill.odb
+load_timing_setup
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read one SPEF.
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+set spef $out_dir/6_eco.spef
+extract $spef
+
+proc misses {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps  [sta::max_capacitance_violation_count]
+  puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slews $caps]
+  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+if {[misses]} {
+  # Every cell in place now is held, so that only new and resized cells move.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net on a new, resized or moved cell are routed afresh.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $out_dir/reports/6_eco_drc.rpt -verbose 1
+
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+
+  extract $spef
+  misses
+}
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/6_final.v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report $out_dir/reports/6_final_timing.rpt
+set handle [open $report w]
+puts $handle "Final timing, SS and FF, extracted parasitics"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach clock {ck dclk aclk rosc} {
+  report_checks -path_delay max -path_group $clock -group_path_count 3 \
+    -fields {fanout slew capacitance} -digits 1 >> $report
+  report_checks -path_delay min -path_group $clock -group_path_count 3 -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report

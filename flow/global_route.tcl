@@ -1,0 +1,88 @@
+# ==============================================================================
+# global_route.tcl    global routing and repair on routed parasitics
+# ==============================================================================
+
+set corners {slow fast}
+source flow/common.tcl
+
+read_db $out_dir/5_cts.odb
+load_timing_setup
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to the
+# cells' pins.
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion $out_dir/reports/6_1_congestion.rpt
+
+global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF gives no antenna rules, so the repair runs only on
+# a technology that has them.
+set antenna_rules 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    set antenna_rules 1
+  }
+}
+if {$antenna_rules} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+} else {
+  puts "global_route: the technology has no antenna rules"
+}
+
+check_placement -verbose
+write_db $out_dir/6_1_grt.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $out_dir/reports/6_1_grt_timing.rpt
+set handle [open $report w]
+puts $handle "Timing after global routing, SS and FF, global-route parasitics"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+foreach clock {ck dclk aclk rosc} {
+  report_checks -path_delay max -path_group $clock -group_path_count 3 \
+    -fields {fanout slew capacitance} -digits 1 >> $report
+  report_checks -path_delay min -path_group $clock -group_path_count 3 -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report

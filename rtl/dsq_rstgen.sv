@@ -1,0 +1,161 @@
+// ============================================================================
+// dsq_rstgen.sv
+// Domain reset synchronizers and cross-domain reset views
+// ============================================================================
+
+module dsq_rstgen (
+  input  logic ck_clk,
+  input  logic dclk_clk,
+  input  logic aclk_clk,
+  input  logic rosc_clk,
+  input  logic ck_rst_n,
+  input  logic dclk_rst_n,
+  input  logic aclk_rst_n,
+  input  logic rosc_rst_n,
+  input  logic test_mode,
+
+  output logic divider_rst_n,
+  output logic divider_wake,
+
+  output logic ck_rst,
+  output logic ck_sees_dclk_rst,
+  output logic ck_sees_aclk_rst,
+  output logic dclk_rst,
+  output logic dclk_sees_ck_rst,
+  output logic dclk_sees_aclk_rst,
+  output logic dclk_sees_aclk_hold,
+  output logic aclk_rst,
+  output logic aclk_sees_ck_rst,
+  output logic aclk_sees_dclk_rst,
+  output logic rosc_rst
+);
+
+  // ==========================================================================
+  // Synchronizers
+  // ==========================================================================
+
+  logic ck_sync_n;
+  logic dclk_sync_n;
+  logic aclk_sync_n;
+  logic rosc_sync_n;
+  logic divider_sync_n;
+
+  dsq_reset_sync u_ck_sync (
+    .clk       (ck_clk),
+    .rst_in_n  (ck_rst_n),
+    .rst_out_n (ck_sync_n)
+  );
+
+  dsq_reset_sync u_dclk_sync (
+    .clk       (dclk_clk),
+    .rst_in_n  (dclk_rst_n),
+    .rst_out_n (dclk_sync_n)
+  );
+
+  dsq_reset_sync u_aclk_sync (
+    .clk       (aclk_clk),
+    .rst_in_n  (aclk_rst_n),
+    .rst_out_n (aclk_sync_n)
+  );
+
+  dsq_reset_sync u_rosc_sync (
+    .clk       (rosc_clk),
+    .rst_in_n  (rosc_rst_n),
+    .rst_out_n (rosc_sync_n)
+  );
+
+  // The divider stops only while all three CK-derived resets are asserted
+  dsq_reset_sync u_divider_sync (
+    .clk       (ck_clk),
+    .rst_in_n  (ck_rst_n | dclk_rst_n | aclk_rst_n),
+    .rst_out_n (divider_sync_n)
+  );
+
+  assign divider_rst_n = divider_sync_n | test_mode;
+
+  // ==========================================================================
+  // Retiming registers
+  // ==========================================================================
+
+  logic ck_retime1;
+  logic ck_retime2;
+  logic dclk_retime1;
+  logic dclk_retime2;
+  logic aclk_retime1;
+  logic aclk_retime2;
+  logic rosc_retime1;
+  logic rosc_retime2;
+
+  always_ff @(posedge ck_clk) begin
+    ck_retime1 <= ck_sync_n;
+    ck_retime2 <= ck_retime1;
+  end
+
+  always_ff @(posedge dclk_clk) begin
+    dclk_retime1 <= dclk_sync_n;
+    dclk_retime2 <= dclk_retime1;
+  end
+
+  always_ff @(posedge aclk_clk) begin
+    aclk_retime1 <= aclk_sync_n;
+    aclk_retime2 <= aclk_retime1;
+  end
+
+  always_ff @(posedge rosc_clk) begin
+    rosc_retime1 <= rosc_sync_n;
+    rosc_retime2 <= rosc_retime1;
+  end
+
+  assign ck_rst   = ~ck_retime2 & ~test_mode;
+  assign dclk_rst = ~dclk_retime2 & ~test_mode;
+  assign aclk_rst = ~aclk_retime2 & ~test_mode;
+  assign rosc_rst = ~rosc_retime2 & ~test_mode;
+
+  // ==========================================================================
+  // Views of the other domains
+  // ==========================================================================
+
+  always_ff @(posedge ck_clk) begin
+    ck_sees_dclk_rst <= dclk_rst;
+    ck_sees_aclk_rst <= aclk_rst;
+  end
+
+  // The hold view leads the ACLK reset by one ACLK, so that the write path
+  // keeps words out of slots that the ACLK domain would drop.
+  always_ff @(posedge dclk_clk) begin
+    dclk_sees_ck_rst    <= ck_rst;
+    dclk_sees_aclk_rst  <= aclk_rst;
+    dclk_sees_aclk_hold <= ~aclk_retime1 & ~test_mode;
+  end
+
+  always_ff @(posedge aclk_clk) begin
+    aclk_sees_ck_rst   <= ck_rst;
+    aclk_sees_dclk_rst <= dclk_rst;
+  end
+
+  // ==========================================================================
+  // Divider wake-up
+  // ==========================================================================
+
+  // A parked divider gives no DCLK or ACLK edges, so the asynchronously
+  // asserted synchronizer outputs of those domains are brought to CK here.
+  logic dclk_sync_seen_n;
+  logic aclk_sync_seen_n;
+
+  dsq_sync u_dclk_wake (
+    .clk (ck_clk),
+    .rst (1'b0),
+    .d   (dclk_sync_n),
+    .q   (dclk_sync_seen_n)
+  );
+
+  dsq_sync u_aclk_wake (
+    .clk (ck_clk),
+    .rst (1'b0),
+    .d   (aclk_sync_n),
+    .q   (aclk_sync_seen_n)
+  );
+
+  assign divider_wake = ck_rst | ((~dclk_sync_seen_n | ~aclk_sync_seen_n) & ~test_mode);
+
+endmodule

@@ -1,0 +1,18 @@
+===================
+odell-dsq run table
+===================
+
+Every flow run that decided something is listed below, with its record in this
+folder. Slacks are at SS in the functional mode unless the record says
+otherwise, in ps, and "ideal" marks a run timed before the clock tree was
+built. Hold is the worst hold slack, overflow the global-route overflow, DRC the
+router's violation count and area the standard-cell area.
+
+The runs are listed in the following table.
+
+====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========
+Run   Record                              Stage       WNS ck / dclk / aclk   TNS    Hold   Overflow  DRC    Area (um2)
+====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========
+1     ``001_first_placement.rst``         placement   +6.7 / +256.6 / +501.7 0      n/a    n/a       n/a    6,005
+                                                      (ideal)
+====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========

@@ -19,7 +19,7 @@ STAMP    := scripts/stamp.sh
 STAMPS   := $(OUT_DIR)/stamps
 
 .PHONY: cts global_route route fill final gds handoff signoff sources clock_report check_final layout_figure
-.PHONY: all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
+.PHONY: bench fourstate all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
 .PHONY: scan scan_sim
 .DELETE_ON_ERROR:
 
@@ -153,7 +153,14 @@ check_floorplan: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED) --out build/signoff_early
 
-ci: check_floorplan early
+# The bench runs and the four-state simulation need only the sources.
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench
+
+fourstate:
+	tests/fourstate/run.sh
+
+ci: bench fourstate check_floorplan early
 
 # Scan shift through every chain of the placed netlist, or of another
 # database's (SCAN_DB=build/odell_dsq/6_final.odb) or netlist's.

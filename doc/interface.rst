@@ -191,7 +191,8 @@ mode a RD or WR is also illegal when its C0 is less than TCCDL after the last
 legal RD or WR to the same bank group (BA[3:2]) of the same die. A RD or WR
 whose data burst would overlap the previous one on the channel is illegal: the
 C0 of a command after a RD16 or WR16 must be at least 2 CK later, and after a
-RD32 or WR32 at least 4 CK later, whatever the die. In self-refresh or
+RD32 or WR32 at least 4 CK later, whatever the die. An MRR counts as a RD16
+in this rule. SRX is legal only in self-refresh and PDX only in power-down. In self-refresh or
 power-down every command but SRX, PDX and NOP is illegal. NOP is always legal
 and does nothing. The reserved opcode is illegal.
 
@@ -204,7 +205,7 @@ ACT, PRE, PREab, REFpb, REFab, RD16 and RD32 that is taken with C0 at edge
 ``e`` is placed in the slot for which ``A + p = e + 7``. The core dies therefore
 see every row and read command exactly 7 CK after its C0, with the host's
 spacing. A slot with no command has its valid bit at 0 and its other fields at
-0. The slot opcodes are given in the following table.
+0, and a PREAB or REFAB slot carries bank 0. The slot opcodes are given in the following table.
 
 =====  =======  ========================
 Code   Opcode   ``addr``
@@ -228,7 +229,8 @@ it is placed in the write slots of the first ACLK edge ``A`` after ``w``: slot 0
 when ``w`` is itself an ACLK edge, else slot 1. Otherwise it waits in the write
 buffer, which sends the oldest words first, up to two per ACLK in slot order,
 and later words queue behind them. The buffer holds 64 words.
-The auto-precharge bit is set on the last word of a write that CAS marked.
+The auto-precharge bit is set on the last word of a write that CAS marked. An
+empty write slot has its valid bit, fields, data and masks at 0.
 
 The core dies apply the write slots of one ACLK period ahead of its command
 slots, slot 0 before slot 1. A read in any command slot of the ACLK period in
@@ -439,7 +441,9 @@ are all 0. It is released ahead of the DCLK and ACLK resets. While
 
 A domain in reset takes nothing at its ports and drives its outputs idle. The
 CK, DCLK and ACLK domains each see the other two's reset state through one
-register. The outcome of each reset alone is given in the following table.
+register. A command is refused for a DCLK or ACLK reset when the CK domain's
+view of that reset is asserted before its C0 edge, and the read quiet time counts
+from the last CK edge at which the CK domain sees any of the three resets. The outcome of each reset alone is given in the following table.
 
 ==============  ==============================================================
 Reset           Outcome

@@ -19,7 +19,7 @@ STAMP    := scripts/stamp.sh
 STAMPS   := $(OUT_DIR)/stamps
 
 .PHONY: cts global_route route fill final gds handoff signoff sources clock_report check_final layout_figure
-.PHONY: bench fourstate all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
+.PHONY: bench fourstate model all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
 .PHONY: scan scan_sim
 .DELETE_ON_ERROR:
 
@@ -52,7 +52,7 @@ $(STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/place.tcl constraints/func.sdc
 
 $(STAMPS)/cts: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/cts.tcl constraints/func.sdc
+	@$(STAMP) $@ flow/common.tcl flow/cts.tcl flow/repair.tcl constraints/func.sdc
 
 $(STAMPS)/global_route: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/global_route.tcl constraints/func.sdc
@@ -105,8 +105,15 @@ $(OUT_DIR)/4_2_scan.odb: $(OUT_DIR)/4_1_global_place.odb $(STAMPS)/scan
 $(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_2_scan.odb $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(OUT_DIR)/logs/4_place.log 2>&1 || (tail -20 $(OUT_DIR)/logs/4_place.log; exit 1)
 
+# The trees, then setup repair at both corners and hold repair at each alone.
+REPAIR = REPAIR_CORNERS="$(1)" REPAIR_CHECK=$(2) REPAIR_IN=$(3) REPAIR_OUT=$(4) \
+  $(OPENROAD) flow/repair.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
+
 $(OUT_DIR)/5_cts.odb: $(OUT_DIR)/4_place.odb $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl > $(OUT_DIR)/logs/5_cts.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_cts.log; exit 1)
+	$(OPENROAD) flow/cts.tcl > $(OUT_DIR)/logs/5_1_cts_tree.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_1_cts_tree.log; exit 1)
+	$(call REPAIR,slow fast,setup,5_1_cts_tree,5_2_cts_setup)
+	$(call REPAIR,fast,hold,5_2_cts_setup,5_3_cts_hold_fast)
+	$(call REPAIR,slow,hold,5_3_cts_hold_fast,5_cts)
 
 $(OUT_DIR)/6_1_grt.odb: $(OUT_DIR)/5_cts.odb $(STAMPS)/global_route
 	$(OPENROAD) flow/global_route.tcl > $(OUT_DIR)/logs/6_1_grt.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_1_grt.log; exit 1)
@@ -117,9 +124,15 @@ $(OUT_DIR)/6_2_route.odb: $(OUT_DIR)/6_1_grt.odb $(STAMPS)/route
 $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 	$(OPENROAD) flow/fill.tcl > $(OUT_DIR)/logs/6_3_fill.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_3_fill.log; exit 1)
 
-# The ECO stage writes the final database, its DEF, netlist and SPEF.
+# The ECO rounds on the routed block: setup at both corners, then hold at
+# each alone. The last writes the final database, DEF, netlist and SPEF.
+ECO = ECO_CORNERS="$(1)" ECO_CHECK=$(2) ECO_IN=$(3) ECO_OUT=$(4) \
+  $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
+
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
-	$(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/6_final.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_final.log; exit 1)
+	$(call ECO,slow fast,setup,6_3_fill,6_4_eco_setup)
+	$(call ECO,fast,hold,6_4_eco_setup,6_5_eco_hold_fast)
+	$(call ECO,slow,hold,6_5_eco_hold_fast,6_final)
 
 $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(STAMPS)/gds
 	$(PIN) klayout -zz -rd def_file=$(OUT_DIR)/6_final.def -rd gds_file=$@ -r flow/gds.py \
@@ -161,6 +174,11 @@ fourstate:
 	tests/fourstate/run.sh
 
 ci: bench fourstate check_floorplan early
+
+# The protocol models run outside CI, with Debian's rumur.
+model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model
 
 # Scan shift through every chain of the placed netlist, or of another
 # database's (SCAN_DB=build/odell_dsq/6_final.odb) or netlist's.

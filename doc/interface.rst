@@ -184,9 +184,12 @@ MRW, MRR   channel in normal operation            section 5
 =========  =====================================  ===============================================
 
 A bank is BUSY at C0 edges before its end edge and IDLE from it. The block
-does not check write recovery: the host keeps a PRE, PREab or auto-precharge to a
-bank at least its write recovery time after the end of a write's data, and
-TWRAP must be at least WL + 5. In bank-group
+does not check write recovery or write-to-read time. The host keeps a PRE, PREab
+or auto-precharge to a bank at least its write recovery time after the end of a
+write's data. A RD to the bank of a WR returns the written data when its C0 is at
+least WL + BL/n + 1 CK after the C0 of the WR (BL/n is 2 for a WR16 and 4 for a
+WR32), and a nearer RD returns either the old or the new data. TRP, TRFCPB, TRDAP
+and TWRAP must be at least 8, and TWRAP at least WL + 12. In bank-group
 mode a RD or WR is also illegal when its C0 is less than TCCDL after the last
 legal RD or WR to the same bank group (BA[3:2]) of the same die. A RD or WR
 whose data burst would overlap the previous one on the channel is illegal: the
@@ -242,12 +245,14 @@ which a write to the same column leaves therefore sees the new data.
 The core dies return read data in command order, one 256-bit half in each data
 slot, slot 0 before slot 1, with ``chN_arr_rvalid`` set for each slot that holds
 a half. A RD16 takes one half and a RD32 two (columns ``C`` then ``C+1``). Data
-is taken only for reads issued since the last reset of any CK-derived domain
+is taken only for reads whose C0 follows the last reset of any CK-derived domain
 (section 7), and halves that no read expects are discarded.
 
-The core dies must return the halves of the reads in one ACLK command word no
-later than ``Nacc`` ACLK periods after that word is loaded, two halves per ACLK
-period. ``Nacc`` is the core dies' access time in ACLK periods, rounded up.
+The core dies must return the halves of the reads in one ACLK command word
+``Nacc`` ACLK periods after that word is loaded, two halves per ACLK period. A
+half that does not fit, because the word holds three halves, is returned in the
+next period. ``Nacc`` counts from the loading of the word, so it must cover the
+slot offset of up to 3 CK as well as the core dies' access time (section 5.3).
 
 3. Data ports
 =============
@@ -285,12 +290,13 @@ The read port sends each lane with the same code.
 
 The PHY presents each 256-bit write word whole, with ``chN_wr_valid``, to be
 sampled on one DCLK edge. For a WR16 with C0 at ``e``, the word is sampled at the
-first DCLK edge after CK edge ``e + WL + 2``. A WR32 has a second word at the
+first DCLK edge later than CK edge ``e + WL + 2``. A WR32 has a second word at the
 next DCLK edge. Each taken WR gives a token for each word, due at that edge. A
 word is taken (W0) only at a DCLK edge at which a token is due. A word presented
 without a due token is ignored and sets STATUS.WR_NOTOKEN. A token whose word is
-not presented is dropped with its write word, sets STATUS.WR_MISSING, and no
-write slot is sent for it. W1 corrects and merges the masks on the next DCLK
+not presented sets STATUS.WR_MISSING, and its write slot is still sent, with
+every byte masked and with its auto-precharge bit, so that the core die closes
+the bank as the bank state expects. W1 corrects and merges the masks on the next DCLK
 edge.
 
 3.3 Read data
@@ -322,7 +328,10 @@ each refresh. Both are ROSC registers. SRE reaches the ROSC domain through a
 2-stage synchronizer and sets the active level. The first refresh is issued
 SRFINT + 1 ROSC periods after the active level rises, and one more every
 SRFINT + 1 periods after that. The decoded SRX clears the active level
-asynchronously, ahead of any synchronizer. The toggle is never cleared by SRX,
+asynchronously, ahead of any synchronizer, and holds it cleared until the next
+SRE, so an SRE still in the synchronizer cannot set it again. A CK reset clears
+it in the same way. After ``rosc_rst_n`` is released during self-refresh, the
+active level returns through the synchronizer. The toggle is never cleared by SRX,
 so it never changes because of an exit, and a change made after the exit is
 ignored by the core dies because the active level is already 0. A refresh
 issued in the ROSC period in which SRX arrives may reach the core dies, and the
@@ -343,7 +352,7 @@ and an MRR of an unlisted address returns 0.
 =====  ========  =======  =========================================  ==============
 MA     Name      Kind     Function                                   Reset (0/1/2)
 =====  ========  =======  =========================================  ==============
-0x01   RL        per set  read latency, CK                           33 / 29 / 21
+0x01   RL        per set  read latency, CK                           33 / 29 / 25
 0x02   WL        per set  write latency, CK                          12 / 10 / 6
 0x03   BANKMODE  per set  [1:0]: 0 bank group, 1 8-bank, 2 16-bank  0 / 0 / 2
 0x04   TRCD      per set  ACT to RD or WR, CK                        18 / 14 / 8
@@ -383,17 +392,18 @@ Bit    Name         Set by
 5.3 Frequency sets
 ------------------
 
-The three sets are meant for the set points in the following table. ``Nacc`` is
-the core dies' access time of 18 ns in ACLK periods. The least read latency is
-``4 Nacc + 13`` CK, derived in the plan, and the reset values of RL are those
-least values.
+The three sets are meant for the set points in the following table. ``Nacc``
+is given for core dies with an access time of 15 ns, counted from the slot time
+at which a die takes the command, plus the slot offset of up to 3 CK. The least
+read latency is ``4 Nacc + 13`` CK, derived in the plan, and the reset values of
+RL are those least values.
 
 =====  ==========  ===========  =====  =======  ========
 Set    Data rate   CK period    Nacc   Mode     Least RL
 =====  ==========  ===========  =====  =======  ========
 0      8,533 Mbps  0.938 ns     5      BG, 8B   33
 1      6,400 Mbps  1.250 ns     4      BG, 8B   29
-2      3,200 Mbps  2.500 ns     2      any      21
+2      3,200 Mbps  2.500 ns     3      any      25
 =====  ==========  ===========  =====  =======  ========
 
 An MRW that changes FSP.OP is a frequency-set switch. The new set applies to
@@ -412,7 +422,7 @@ channels allow it and both have drained, which means that no command is in the
 pipeline or the array command register, no write token, write word or read is
 outstanding, and one full ACLK period has passed with the array and read ports
 idle since. The host may stop CK, high or low, when both channels have allowed
-it for 40 CK, at least 10 CK after ``e + RL`` for the last read taken at ``e``,
+it for 40 CK, at least 13 CK after ``e + RL`` for the last read taken at ``e``,
 and at least 20 CK after ``e + WL`` for the last write taken at ``e``. A frequency-set switch is complete only when both channels have switched.
 
 On restart the first command on either channel releases the divider, and DCLK
@@ -471,11 +481,14 @@ nothing.
 
 When the CK, DCLK and ACLK domains are all out of reset, RD16, RD32 and MRR are
 refused with REFUSED for the next 32 CK edges. That read quiet time outlasts the
-18 ns access time of every read sent before the reset at every set point, so no
-read taken after it can be given old data. While writes kept through an ACLK
+return of every read sent before the reset at every set point, so no read taken
+after it can be given old data. While writes kept through an ACLK
 reset are still in the write buffer, ACT, PRE, REF, WR16 and WR32 are refused
 with REFUSED too, so that no row command overtakes them. Every other command is
-taken from the first edge after the reset ends.
+taken from the first edge after the reset ends. The core dies are not reset, so
+after a reset of the CK, DCLK or ACLK domain the host must send PREab to every
+core die (after SRX, if the channel was in self-refresh) before any other row or
+column command.
 
 8. Test mode
 ============

@@ -46,7 +46,7 @@ module dsq_mode_regs (
   localparam logic [8*FIELDS-1:0] RESET_SET1 =
     {8'd4, 8'd36, 8'd18, 8'd180, 8'd90,  8'd14, 8'd14, 8'd0, 8'd10, 8'd29};
   localparam logic [8*FIELDS-1:0] RESET_SET2 =
-    {8'd4, 8'd20, 8'd10, 8'd90,  8'd45,  8'd8,  8'd8,  8'd2, 8'd6,  8'd21};
+    {8'd4, 8'd20, 8'd10, 8'd90,  8'd45,  8'd8,  8'd8,  8'd2, 8'd6,  8'd25};
 
   logic [1:0] fsp_write;
   logic [1:0] fsp_operate;

@@ -36,20 +36,33 @@ module dsq_refresh (
   // ROSC side
   // ==========================================================================
 
+  logic entry_clear_n;
+  logic clear_n;
+  logic entry_stage1;
   logic entry_seen;
   logic active;
-  logic clear_n;
 
-  dsq_sync u_entry_sync (
-    .clk (rosc_clk),
-    .rst (rosc_rst),
-    .d   (entry_level),
-    .q   (entry_seen)
+  // SRX and the CK reset clear both synchronizer stages and the active level,
+  // and hold them cleared until the next SRE, so an SRE still in flight is
+  // lost. The release at SRE then meets only the first stage. The ROSC reset
+  // leaves the first stage alone, and the level returns two ROSC edges after
+  // that reset ends.
+  assign entry_clear_n = entry_level & ~ck_rst;
+  assign clear_n       = entry_clear_n & ~rosc_rst;
+
+  dsq_clear_flop u_entry_stage1 (
+    .clk     (rosc_clk),
+    .clear_n (entry_clear_n),
+    .d       (1'b1),
+    .q       (entry_stage1)
   );
 
-  // SRX clears the active level at once, ahead of the synchronizer. The
-  // clear releases only at SRE, while the synchronizer still holds 0.
-  assign clear_n = entry_level & ~rosc_rst;
+  dsq_clear_flop u_entry_stage2 (
+    .clk     (rosc_clk),
+    .clear_n (clear_n),
+    .d       (entry_stage1),
+    .q       (entry_seen)
+  );
 
   dsq_clear_flop u_active (
     .clk     (rosc_clk),

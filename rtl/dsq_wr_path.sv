@@ -88,7 +88,7 @@ module dsq_wr_path
   logic [17:0]    w0_parity;
   logic [TAG-1:0] w0_tag;
 
-  assign accept = due & wr_valid & ~cancel;
+  assign accept = due & ~cancel;
 
   dsq_clock_gate u_w0_gate (
     .clk         (clk),
@@ -97,10 +97,12 @@ module dsq_wr_path
     .gated_clk   (w0_clk)
   );
 
+  // A due word that is not presented is taken as zero data with every byte
+  // masked. Its slot still leaves, so an auto-precharge reaches the core die.
   always_ff @(posedge w0_clk) begin
-    w0_data   <= wr_data;
-    w0_mask   <= wr_mask;
-    w0_parity <= wr_parity;
+    w0_data   <= wr_data & {256{wr_valid}};
+    w0_mask   <= wr_mask | {32{~wr_valid}};
+    w0_parity <= wr_parity & {18{wr_valid}};
     w0_tag    <= due_tag;
   end
 

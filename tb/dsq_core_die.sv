@@ -21,7 +21,6 @@ package dsq_core_die_pkg;
     int    dies;
     int    nacc;
     bit    strict;
-    int    early_percent;
     int    extra_delay_next;
     int    extra_delay_all;
     int    stale_halves;
@@ -33,27 +32,19 @@ package dsq_core_die_pkg;
     int    notes;
     int    writes_applied;
     int    reads_loaded;
-    bit [63:0] rng;
 
     function new(int channel_index, int die_count);
       channel = channel_index;
       dies = die_count;
       nacc = 5;
       strict = 1;
-      early_percent = 0;
       extra_delay_next = 0;
       extra_delay_all = 0;
       stale_halves = 0;
-      rng = 64'h5eed0000 + channel_index;
       for (int i = 0; i < 48; i++) begin
         open_bank[i] = 0;
         open_row[i] = 0;
       end
-    endfunction
-
-    function int next_random();
-      rng = mix64(rng + 64'h9e3779b97f4a7c15);
-      return int'(rng[30:0]);
     endfunction
 
     function void complain(int a, string text);
@@ -118,7 +109,6 @@ package dsq_core_die_pkg;
             A_RD16, A_RD32: begin
               int delay = 4 * nacc;
               if (!open_bank[i]) complain(a, $sformatf("read of closed bank %0d of die %0d", bank, die));
-              if (early_percent > 0 && next_random() % 100 < early_percent) delay = 4 * (next_random() % nacc);
               delay += 4 * (extra_delay_next + extra_delay_all);
               extra_delay_next = 0;
               for (int h = 0; h < (op == A_RD32 ? 2 : 1); h++) begin

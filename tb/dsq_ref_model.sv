@@ -97,6 +97,7 @@ package dsq_ref_pkg;
     int         row;
     int         col;
     bit [255:0] data;
+    bit [255:0] old_data;
     bit         known;
     bit         maybe;
     int         set_used;
@@ -173,8 +174,19 @@ package dsq_ref_pkg;
 
     // Reset view of the CK domain
     bit ignore_cmds;
-    bit refusing;
+    int refuse_from;
+    int refuse_to;
     int quiet_until;
+
+    // ACLK reset: cancelled slot edges and words kept in the write buffer
+    int     cancel_from;
+    int     cancel_to;
+    int     defer_from;
+    int     defer_to;
+    int     deferred_first_edge;
+    int     deferred_deadline;
+    int     deferred_last_exit;
+    wword_t deferred [$];
 
     // Divider phase, any ACLK edge of the running divider
     int aclk_base;
@@ -187,10 +199,15 @@ package dsq_ref_pkg;
     int        maybe_write_words [int];
     int        maybe_write_seen  [int];
     int        words_seen        [int];
+    int        reset_cuts;
 
     // Host view of memory
     bit [255:0] host_mem     [longint];
     bit         host_unknown [longint];
+
+    // Content before the last write of a word, and the first read C0 that must see that write
+    bit [255:0] host_old     [longint];
+    int         host_settled [longint];
 
     // STATUS history. Flat queues, since a queue picked from an array by a
     // function argument keeps only its last entry in this Verilator.
@@ -224,6 +241,15 @@ package dsq_ref_pkg;
       reset_ck_domain(0);
       quiet_until = 0;
       aclk_base = 0;
+      refuse_from = 1000000000;
+      refuse_to = 1000000000;
+      cancel_from = 1000000000;
+      cancel_to = 1000000000;
+      defer_from = 1000000000;
+      defer_to = 1000000000;
+      deferred_first_edge = 1000000000;
+      deferred_deadline = 1000000000;
+      deferred_last_exit = -1000000;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -234,7 +260,7 @@ package dsq_ref_pkg;
       bit [7:0] defaults [3][16];
       for (int s = 0; s < 3; s++)
         for (int a = 0; a < 16; a++) setreg[s][a] = 0;
-      setreg[0][1] = 33;  setreg[1][1] = 29;  setreg[2][1] = 21;
+      setreg[0][1] = 33;  setreg[1][1] = 29;  setreg[2][1] = 25;
       setreg[0][2] = 12;  setreg[1][2] = 10;  setreg[2][2] = 6;
       setreg[0][3] = 0;   setreg[1][3] = 0;   setreg[2][3] = 2;
       setreg[0][4] = 18;  setreg[1][4] = 14;  setreg[2][4] = 8;
@@ -431,8 +457,11 @@ package dsq_ref_pkg;
         r.known = 1;
         r.data  = '0;
         r.data[7:0] = r.value;
-      end else
+      end else begin
+        longint key = mem_key(die, bank, r.row, col);
         r.data = host_read(die, bank, r.row, col, r.known);
+        r.old_data = host_settled.exists(key) && n < host_settled[key] ? host_old[key] : r.data;
+      end
       if (rword.exists(r.d)) begin
         $display("BENCH ERROR ch%0d model: read words of C0 %0d and %0d share DCLK edge %0d (stimulus)",
                  channel, rword[r.d].c0, n, r.d);
@@ -507,18 +536,21 @@ package dsq_ref_pkg;
           pin[present_edge] = '{w.pin_data, w.pin_mask, w.pin_parity};
         end
 
+        // A word not presented still leaves, every byte masked
         if (w.fault == F_MISSING || w.fault == F_LATE) begin
           flag(S_WR_MISSING, w.w0);
           if (w.fault == F_LATE) flag(S_WR_NOTOKEN, present_edge);
-          continue;
+          w.slot_mask = '1;
         end
 
         // Host view and write slot
         key = mem_key(die, bank, w.row, w.col);
-        begin
+        if (w.slot_mask != '1) begin
           bit [255:0] old;
           bit known;
           old = host_read(die, bank, w.row, w.col, known);
+          host_old[key] = old;
+          host_settled[key] = n + wl() + 2 * words + 1;
           for (int b = 0; b < 32; b++)
             if (!w.slot_mask[b]) old[8 * b +: 8] = w.slot_data[8 * b +: 8];
           host_mem[key] = old;
@@ -527,6 +559,11 @@ package dsq_ref_pkg;
           int w1 = w.w0 + 2;
           int a  = is_aclk(w1) ? w1 + 4 : w1 + 2;
           int s  = is_aclk(w1) ? 0 : 1;
+          if ((a >= defer_from && a <= defer_to) || deferred.size() > 0) begin
+            deferred.push_back(w);
+            if (a > write_slot_edge[die * 16 + bank]) write_slot_edge[die * 16 + bank] = a;
+            continue;
+          end
           if (wslot.exists(2 * a + s)) begin
             $display("BENCH ERROR ch%0d model: write slot %0d.%0d taken twice", channel, a, s);
             model_errors++;
@@ -546,7 +583,22 @@ package dsq_ref_pkg;
       s.bank = bank;
       s.addr = addr;
       s.maybe = 0;
+      if (aclk_of(n + 7) >= cancel_from && aclk_of(n + 7) <= cancel_to) return;
       cmd_slot[n + 7] = s;
+    endfunction
+
+    // Row and write commands against words kept in the write buffer:
+    // 0 taken, 1 outcome left open, 2 refused
+    function int kept_refusal(int n);
+      if (deferred.size() > 0) begin
+        int first = n;
+        int last_exit;
+        while (!is_aclk(first)) first++;
+        if (first < deferred_first_edge) first = deferred_first_edge;
+        last_exit = first + 4 * ((deferred.size() + 1) / 2 - 1);
+        return last_exit - n >= 16 ? 2 : 1;
+      end
+      return n <= deferred_last_exit + 8 ? 1 : 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -604,13 +656,25 @@ package dsq_ref_pkg;
       allow_stop = 0;
 
       // Refusals
-      if (refusing && op != OP_NOP && op != OP_MRW1 && op != OP_MRW2) begin
+      if (n >= refuse_from && n <= refuse_to && op != OP_NOP && op != OP_MRW1 && op != OP_MRW2) begin
         flag(S_REFUSED, n);
         return;
       end
       if (n < quiet_until && (op == OP_RD16 || op == OP_RD32 || op == OP_MRR)) begin
         flag(S_REFUSED, n);
         return;
+      end
+      if ((op >= OP_ACT1 && op <= OP_REF) || op == OP_WR16 || op == OP_WR32) begin
+        int kept = kept_refusal(n);
+        if (kept == 1) begin
+          $display("BENCH ERROR ch%0d model: opcode %0d at C0 %0d, where kept write words leave the outcome open (stimulus)",
+                   channel, op, n);
+          model_errors++;
+        end
+        if (kept != 0) begin
+          flag(S_REFUSED, n);
+          return;
+        end
       end
 
       // Power-down and self-refresh
@@ -740,7 +804,14 @@ package dsq_ref_pkg;
           else write_register(n, mrw1_ma, {mrw1_op7, operand[6:0]});
         end
 
-        OP_MRR: expect_read_word(n, 0, 0, 0, 0, 1, operand[6:0]);
+        OP_MRR: begin
+          if (n < last_burst_c0 + last_burst_len) flag(S_ILLEGAL, n);
+          else begin
+            last_burst_c0 = n;
+            last_burst_len = 2;
+            expect_read_word(n, 0, 0, 0, 0, 1, operand[6:0]);
+          end
+        end
 
         OP_SR: begin
           bit all_idle = 1;
@@ -769,7 +840,7 @@ package dsq_ref_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
-    // Everything in flight may now be cancelled
+    // CK or DCLK reset: everything in flight may now be cancelled
     function void make_all_maybe(int n);
       foreach (cmd_slot[k]) cmd_slot[k].maybe = 1;
       foreach (rword[k]) rword[k].maybe = 1;
@@ -787,15 +858,50 @@ package dsq_ref_pkg;
       flag_all_maybe(n);
     endfunction
 
-    // A cancelled write must have lost every word
+    // ACLK reset asserted after CK edge n, A1 to A3 being the next ACLK edges.
+    // Row and read slots loaded from A3 on are idle, reads in flight may be
+    // lost, and every write word whose slot falls from A3 on is kept in order.
+    function void aclk_reset_fall(int n, int a3, bit traffic);
+      wword_t kept [$];
+      int     cancelled [$];
+      cancel_from = a3;
+      cancel_to = 1000000000;
+      defer_from = a3;
+      defer_to = 1000000000;
+      deferred_first_edge = 1000000000;
+      deferred_deadline = 1000000000;
+      foreach (cmd_slot[k]) if (aclk_of(k) >= a3) cancelled.push_back(k);
+      foreach (cancelled[i]) cmd_slot.delete(cancelled[i]);
+      cancelled.delete();
+      foreach (rword[k]) rword[k].maybe = 1;
+      foreach (wslot[k]) if (k / 2 >= a3) begin
+        kept.push_back(wslot[k]);
+        cancelled.push_back(k);
+      end
+      foreach (cancelled[i]) wslot.delete(cancelled[i]);
+      foreach (kept[i]) deferred.push_back(kept[i]);
+      if (traffic) flag_all_maybe(n);
+    endfunction
+
+    // ACLK domain takes transfers again from ACLK edge a5
+    function void aclk_reset_rise(int a5);
+      cancel_to = a5 - 4;
+      defer_to = a5 - 4;
+      deferred_first_edge = a5;
+      deferred_deadline = a5 + 40 + 2 * deferred.size();
+    endfunction
+
+    // A cancelled write must have lost every word, or its second word alone
     function int check_whole_writes();
       int faults = 0;
       foreach (maybe_write_words[id]) begin
-        if (maybe_write_seen[id] != 0 && maybe_write_seen[id] != maybe_write_words[id]) begin
-          $display("BENCH ERROR ch%0d write of C0 %0d left %0d of %0d words across a reset",
-                   channel, id, maybe_write_seen[id], maybe_write_words[id]);
+        int seen = maybe_write_seen[id];
+        if (seen != 0 && seen != 1 && seen != 3) begin
+          $display("BENCH ERROR ch%0d write of C0 %0d left word set %0b of %0d words across a reset",
+                   channel, id, seen, maybe_write_words[id]);
           faults++;
         end
+        if (seen == 1 && maybe_write_words[id] == 2) reset_cuts++;
       end
       maybe_write_words.delete();
       maybe_write_seen.delete();

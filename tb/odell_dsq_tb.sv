@@ -140,8 +140,8 @@ module odell_dsq_tb;
   // ---------------------------------------------------------------------------
 
   localparam real ROSC_NS = 38.46;
-  localparam int  LEAST_RL [3] = '{33, 29, 21};
-  localparam int  NACC     [3] = '{5, 4, 2};
+  localparam int  LEAST_RL [3] = '{33, 29, 25};
+  localparam int  NACC     [3] = '{5, 4, 3};
   localparam real SET_CK_NS [3] = '{0.938, 1.25, 2.5};
 
   string test_name;
@@ -192,6 +192,7 @@ module odell_dsq_tb;
 
   // Figures
   int    read_cmd_ck_max;
+  int    kept_words_sent [2];
   int    read_data_dclk_max;
   int    latency_samples;
 
@@ -240,7 +241,7 @@ module odell_dsq_tb;
   endtask
 
   function automatic bit channel_quiet(int ch);
-    return ref_model[ch].cmd_slot.size() == 0 && ref_model[ch].wslot.size() == 0 &&
+    return ref_model[ch].cmd_slot.size() == 0 && ref_model[ch].wslot.size() == 0 && ref_model[ch].deferred.size() == 0 &&
            ref_model[ch].rword.size() == 0 && ref_model[ch].pin.size() == 0 &&
            core[ch].pending.size() == 0;
   endfunction
@@ -689,40 +690,71 @@ module odell_dsq_tb;
       end
   endfunction
 
+  // One write slot against the word the host wrote
+  function automatic void compare_write_slot(int ch, int a, int s, wword_t w);
+    dsq_ref_model m = ref_model[ch];
+    int die = arr_wcmd_die[ch][2 * s +: 2];
+    int bank = arr_wcmd_bank[ch][4 * s +: 4];
+    int col = arr_wcmd_col[ch][6 * s +: 6];
+    bit ap = arr_wcmd_ap[ch][s];
+    bit [255:0] data = arr_wdata[ch][256 * s +: 256];
+    bit [31:0] mask = arr_wmask[ch][32 * s +: 32];
+    bit [255:0] data_care = '1;
+    for (int b = 0; b < 32; b++) if (w.slot_mask[16 * (b / 16) +: 16] == 16'hffff) data_care[8 * b +: 8] = 0;
+    if (die != w.die || bank != w.bank || col != w.col || ap != w.ap || mask != w.slot_mask ||
+        ((data ^ w.slot_data) & data_care) != '0)
+      fail($sformatf("ch%0d write slot %0d of ACLK edge %0d: die %0d bank %0d col %0d ap %0d mask %08h data %064h, expected %0d %0d %0d %0d %08h %064h (WR C0 %0d word %0d)",
+                     ch, s, a, die, bank, col, ap, mask, data, w.die, w.bank, w.col, w.ap, w.slot_mask, w.slot_data, w.c0, w.word));
+    else begin
+      if (w.maybe) m.maybe_write_seen[w.c0] |= 1 << w.word;
+      if (!m.words_seen.exists(w.c0)) m.words_seen[w.c0] = 0;
+      m.words_seen[w.c0] |= 1 << w.word;
+    end
+  endfunction
+
   function automatic void check_write_slots(int ch, int a);
     dsq_ref_model m = ref_model[ch];
     for (int s = 0; s < 2; s++) begin
       longint key = 2 * a + s;
       bit valid = arr_wcmd_valid[ch][s];
-      if ($isunknown(arr_wcmd_valid[ch][s])) fail($sformatf("ch%0d write slot %0d valid unknown", ch, s));
-      if (m.wslot.exists(key)) begin
+      if ($isunknown({arr_wcmd_valid[ch][s], arr_wcmd_ap[ch][s], arr_wcmd_die[ch][2 * s +: 2], arr_wcmd_bank[ch][4 * s +: 4],
+                      arr_wcmd_col[ch][6 * s +: 6], arr_wmask[ch][32 * s +: 32]}))
+        fail($sformatf("ch%0d write slot %0d of ACLK edge %0d unknown", ch, s, a));
+      if (!valid && (arr_wcmd_ap[ch][s] || arr_wcmd_die[ch][2 * s +: 2] != 0 || arr_wcmd_bank[ch][4 * s +: 4] != 0 ||
+                     arr_wcmd_col[ch][6 * s +: 6] != 0 || arr_wmask[ch][32 * s +: 32] != 0 || arr_wdata[ch][256 * s +: 256] != 0))
+        fail($sformatf("ch%0d empty write slot %0d of ACLK edge %0d drives ap %0b die %0d bank %0d col %0d mask %08h or data",
+                       ch, s, a, arr_wcmd_ap[ch][s], arr_wcmd_die[ch][2 * s +: 2], arr_wcmd_bank[ch][4 * s +: 4],
+                       arr_wcmd_col[ch][6 * s +: 6], arr_wmask[ch][32 * s +: 32]));
+
+      // Kept words leave in order once the ACLK domain is out of reset
+      if (m.deferred.size() > 0 && a >= m.deferred_first_edge) begin
+        if (m.wslot.exists(key)) begin
+          fail($sformatf("ch%0d write slot %0d of ACLK edge %0d: word of WR C0 %0d overtakes kept words",
+                         ch, s, a, m.wslot[key].c0));
+          m.wslot.delete(key);
+        end
+        if (valid) begin
+          compare_write_slot(ch, a, s, m.deferred.pop_front());
+          kept_words_sent[ch]++;
+          if (m.deferred.size() == 0) m.deferred_last_exit = a;
+        end
+      end else if (m.wslot.exists(key)) begin
         wword_t w = m.wslot[key];
         m.wslot.delete(key);
         if (!valid) begin
           if (!w.maybe) fail($sformatf("ch%0d write slot %0d of ACLK edge %0d empty, expected word %0d of WR C0 %0d",
                                        ch, s, a, w.word, w.c0));
-        end else begin
-          int die = arr_wcmd_die[ch][2 * s +: 2];
-          int bank = arr_wcmd_bank[ch][4 * s +: 4];
-          int col = arr_wcmd_col[ch][6 * s +: 6];
-          bit ap = arr_wcmd_ap[ch][s];
-          bit [255:0] data = arr_wdata[ch][256 * s +: 256];
-          bit [31:0] mask = arr_wmask[ch][32 * s +: 32];
-          bit [255:0] data_care = '1;
-          for (int b = 0; b < 32; b++) if (w.slot_mask[16 * (b / 16) +: 16] == 16'hffff) data_care[8 * b +: 8] = 0;
-          if (die != w.die || bank != w.bank || col != w.col || ap != w.ap || mask != w.slot_mask ||
-              ((data ^ w.slot_data) & data_care) != '0)
-            fail($sformatf("ch%0d write slot %0d of ACLK edge %0d: die %0d bank %0d col %0d ap %0d mask %08h data %064h, expected %0d %0d %0d %0d %08h %064h (WR C0 %0d word %0d)",
-                           ch, s, a, die, bank, col, ap, mask, data, w.die, w.bank, w.col, w.ap, w.slot_mask, w.slot_data, w.c0, w.word));
-          else begin
-            if (w.maybe) m.maybe_write_seen[w.c0]++;
-            if (!m.words_seen.exists(w.c0)) m.words_seen[w.c0] = 0;
-            m.words_seen[w.c0]++;
-          end
-        end
+        end else
+          compare_write_slot(ch, a, s, w);
       end else if (valid)
         fail($sformatf("ch%0d write slot %0d of ACLK edge %0d valid, none expected (die %0d bank %0d col %0d)",
                        ch, s, a, arr_wcmd_die[ch][2 * s +: 2], arr_wcmd_bank[ch][4 * s +: 4], arr_wcmd_col[ch][6 * s +: 6]));
+    end
+    if (m.deferred.size() > 0 && a >= m.deferred_deadline) begin
+      fail($sformatf("ch%0d %0d kept write words still waiting at ACLK edge %0d (first WR C0 %0d)",
+                     ch, m.deferred.size(), a, m.deferred[0].c0));
+      m.deferred.delete();
+      m.deferred_last_exit = a;
     end
     foreach (m.wslot[k])
       if (k < 2 * a) begin
@@ -754,7 +786,8 @@ module odell_dsq_tb;
         longint key = longint'(r.c0) * 2 + r.word;
         if (arrival[ch].exists(key) && arrival[ch][key].t + 6 + 2 * arrival[ch][key].s <= d) begin
           arrival_t a = arrival[ch][key];
-          if (host_check && r.known && !r.maybe && a.data != r.data)
+          // A read nearer than WL + BL/n + 1 to a write of its word may see either content
+          if (host_check && r.known && !r.maybe && a.data != r.data && a.data != r.old_data)
             fail($sformatf("ch%0d read of C0 %0d word %0d (die %0d bank %0d row %04h col %0d): array returned %064h, host wrote %064h",
                            ch, r.c0, r.word, r.die, r.bank, r.row, r.col, a.data, r.data));
           phy[ch].check_read(d, rd_valid[ch], rd_phase[ch], rd_data[ch], rd_parity[ch], 1, r.maybe, r.phase, a.data, all_care);
@@ -799,6 +832,8 @@ module odell_dsq_tb;
         half_t sent [2];
         if (arr_rvalid[ch] != 0 && next_return_edge[ch] != n)
           fail($sformatf("bench: read halves driven for ACLK edge %0d met edge %0d", next_return_edge[ch], n));
+        if ((arr_cmd_valid[ch] != 0 || arr_wcmd_valid[ch] != 0) && srf_active[ch] === 1'b1)
+          fail($sformatf("ch%0d array command at ACLK edge %0d while srf_active is 1", ch, n));
         check_command_slots(ch, n);
         check_write_slots(ch, n);
         core[ch].load(n, arr_cmd_valid[ch], arr_cmd_op[ch], arr_cmd_ap[ch], arr_cmd_die[ch], arr_cmd_bank[ch],
@@ -814,7 +849,7 @@ module odell_dsq_tb;
             a.t = n + 4;
             a.s = s;
             a.data = sent[s].data;
-            a.exact = core[ch].early_percent == 0 && sent[s].due == n + 4;
+            a.exact = sent[s].due == n + 4;
             arrival[ch][longint'(sent[s].c0) * 2 + sent[s].half] = a;
           end
       end
@@ -858,10 +893,26 @@ module odell_dsq_tb;
   always @(srf_toggle[0]) srf_toggle_change(0);
   always @(srf_toggle[1]) srf_toggle_change(1);
 
+  // Last CK reset fall, which clears the active level as SRX does
+  int srf_clear_edge [2] = '{-1000000, -1000000};
+
+  // The level may rise only after an SRE not yet followed by SRX or a CK
+  // reset, or in the few edges before such an exit is decoded
+  function automatic bit srf_rise_allowed(int ch);
+    dsq_ref_model m = ref_model[ch];
+    int last_entry = m.sr_entries.size() > 0 ? m.sr_entries[m.sr_entries.size() - 1] : -1000000;
+    int last_clear = m.sr_exits.size() > 0 ? m.sr_exits[m.sr_exits.size() - 1] : -1000000;
+    if (srf_clear_edge[ch] > last_clear) last_clear = srf_clear_edge[ch];
+    if (last_entry < -100000) return 0;
+    return last_entry > last_clear || edge_n <= last_clear + 4;
+  endfunction
+
   function automatic void srf_level_change(int ch);
     if (srf_active[ch] === 1'b1) begin
       srf_rise_edge[ch] = rosc_edges;
       srf_rise_time[ch] = $realtime;
+      if (models_ready && !srf_rise_allowed(ch))
+        fail($sformatf("ch%0d srf_active rose with no self-refresh entry since the last exit", ch));
     end else if (srf_active[ch] === 1'b0)
       srf_fall_time[ch] = $realtime;
   endfunction
@@ -974,16 +1025,64 @@ module odell_dsq_tb;
   // End of run
   // ---------------------------------------------------------------------------
 
+  // Outputs that test mode holds at 0
+  function automatic void check_test_mode_outputs(string when);
+    for (int ch = 0; ch < 2; ch++)
+      if (arr_cmd_valid[ch] !== 4'b0 || arr_wcmd_valid[ch] !== 2'b0 || srf_active[ch] !== 1'b0 ||
+          srf_toggle[ch] !== 1'b0 || rd_valid[ch] !== 1'b0 || dclk_out[ch] !== 1'b0 || aclk_out[ch] !== 1'b0)
+        fail($sformatf("ch%0d test mode %s: cmd valid %b write valid %b srf %b%b rd_valid %b clocks %b%b",
+                       ch, when, arr_cmd_valid[ch], arr_wcmd_valid[ch], srf_active[ch], srf_toggle[ch], rd_valid[ch],
+                       dclk_out[ch], aclk_out[ch]));
+  endfunction
+
+  // Test mode entered with channel 0 in self-refresh and channel 1 streaming
+  task automatic test_mode_phase();
+    int guard = 0;
+    precharge_all(edge_n + 2);
+    put(0, edge_n + 2, 0, OP_SR, 1);
+    gen_mode[1] = 1;
+    gen_wr_pct[1] = 50;
+    gen_dies[1] = dies;
+    gen_next_burst[1] = edge_n + 4;
+    while (!(srf_active[0] === 1'b1 && srf_toggle[0] === 1'b1) && guard < 20) begin
+      @(posedge rosc);
+      guard++;
+    end
+    guard = 0;
+    while (!(rd_valid[1] && arr_wcmd_valid[1] != 0 && arr_cmd_valid[1] != 0) && guard < 400) begin
+      @(sampled);
+      guard++;
+    end
+    $display("BENCH INFO test mode entered at edge %0d with srf %b%b cmd valid %b write valid %b rd_valid %b",
+             edge_n, srf_active[0], srf_toggle[0], arr_cmd_valid[1], arr_wcmd_valid[1], rd_valid[1]);
+    models_ready = 0;
+    divider_checks = 0;
+    srf_checking[0] = 0;
+    srf_checking[1] = 0;
+    test_mode = 1;
+    #(0.01);
+    check_test_mode_outputs("entry");
+    repeat (20) begin
+      #(5.0);
+      sclk = 1;
+      #(0.01);
+      check_test_mode_outputs("after an SCLK edge");
+      #(5.0);
+      sclk = 0;
+    end
+  endtask
+
   task automatic finish_run();
     gen_stop_all();
     wait_quiet();
     for (int ch = 0; ch < 2; ch++) begin
       errors += core[ch].faults + phy[ch].faults + ref_model[ch].model_errors;
       errors += ref_model[ch].check_whole_writes();
-      $display("BENCH INFO ch%0d reads %0d writes %0d illegal %0d refused %0d words read %0d written %0d gaps %0d",
+      $display("BENCH INFO ch%0d reads %0d writes %0d illegal %0d refused %0d words read %0d written %0d gaps %0d cut WR32 %0d",
                ch, ref_model[ch].taken_reads, ref_model[ch].taken_writes, ref_model[ch].illegal_count,
-               ref_model[ch].refused_count, phy[ch].words_read, phy[ch].words_written, gen_gaps[ch]);
+               ref_model[ch].refused_count, phy[ch].words_read, phy[ch].words_written, gen_gaps[ch], ref_model[ch].reset_cuts);
     end
+    if (test_name == "selfrefresh") test_mode_phase();
     if (read_cmd_ck_max > 0) $display("FIGURE read_cmd_ck %0d", read_cmd_ck_max);
     if (latency_samples > 0) $display("FIGURE read_data_dclk %0d", read_data_dclk_max);
     if (errors == 0) $display("BENCH PASS");
@@ -1220,10 +1319,29 @@ module odell_dsq_tb;
     return domain_edge_after(r, which == 1 ? 2 : 4, 5);
   endfunction
 
-  task automatic reset_episode(int which, bit traffic, int stray_after_fall, int stray_after_rise);
+  // Refusal probes, an ACT-2 with no ACT-1 that sets ILLEGAL only when taken
+  localparam int PROBE_NONE         = 0;
+  localparam int PROBE_FALL_TAKEN   = 1;
+  localparam int PROBE_FALL_REFUSED = 2;
+  localparam int PROBE_RISE_REFUSED = 3;
+  localparam int PROBE_RISE_TAKEN   = 4;
+
+  // Wait for the words kept through an ACLK reset, then for the open window
+  task automatic wait_kept_drained();
+    int guard = 0;
+    while ((ref_model[0].deferred.size() > 0 || ref_model[1].deferred.size() > 0) && guard < 400) begin
+      @(sampled);
+      guard++;
+    end
+    wait_edges(12);
+  endtask
+
+  task automatic reset_episode(int which, bit traffic, int stray_after_fall, int stray_after_rise, int probe);
     int fall_edge;
+    int second_edge;
     int rise_edge;
     int taken;
+    int last_refused;
     int period = which == 0 ? 1 : which == 1 ? 2 : 4;
 
     if (traffic) begin
@@ -1248,13 +1366,22 @@ module odell_dsq_tb;
     gen_mode[1] = 0;
     set_reset(which, 0);
     fall_edge = edge_n;
+    second_edge = domain_edge_after(fall_edge, period, 2);
     for (int ch = 0; ch < 2; ch++) begin
       core[ch].extra_delay_all = 0;
-      ref_model[ch].make_all_maybe(fall_edge);
       gen_act2_valid[ch] = 0;
-      if (which == 0) ref_model[ch].ignore_cmds = 1;
-      else ref_model[ch].refusing = 1;
+      if (which == 2) ref_model[ch].aclk_reset_fall(fall_edge, domain_edge_after(fall_edge, 4, 3), traffic);
+      else if (traffic || which == 0) ref_model[ch].make_all_maybe(fall_edge);
+      if (which == 0) begin
+        ref_model[ch].ignore_cmds = 1;
+        srf_clear_edge[ch] = fall_edge;
+      end else begin
+        ref_model[ch].refuse_from = second_edge + 2;
+        ref_model[ch].refuse_to = 1000000000;
+      end
     end
+    if (probe == PROBE_FALL_TAKEN) put(0, second_edge + 1, 0, OP_ACT2, 1);
+    if (probe == PROBE_FALL_REFUSED) put(0, second_edge + 2, 0, OP_ACT2, 1);
     if (stray_after_fall > 0)
       for (int ch = 0; ch < 2; ch++)
         phy[ch].stray[domain_edge_after(fall_edge, 2, stray_after_fall)] = '{pattern256(64'h57a7), 32'h0, encode_word(pattern256(64'h57a7))};
@@ -1294,19 +1421,31 @@ module odell_dsq_tb;
       for (int ch = 0; ch < 2; ch++) put(ch, taken, 0, OP_PRE, 'h20);
       if (dies > 1) for (int ch = 0; ch < 2; ch++) put(ch, taken + 1, 1, OP_PRE, 'h20);
       if (dies > 2) for (int ch = 0; ch < 2; ch++) put(ch, taken + 2, 2, OP_PRE, 'h20);
-      mrr(0, taken + 31, 'h11);
-      mrr(0, taken + 32, 'h11);
-    end else begin
-      for (int ch = 0; ch < 2; ch++) put(ch, taken - period, 0, OP_PRE, 'h20);
-      wait_edge(taken - period);
       for (int ch = 0; ch < 2; ch++) begin
-        ref_model[ch].refusing = 0;
-        ref_model[ch].quiet_until = taken + 32;
+        mrr(ch, taken + 31, 'h11);
+        mrr(ch, taken + 32 + ch, 'h11);
       end
+    end else begin
+      // The CK view of the reset clears one edge after the fourth domain edge
+      last_refused = taken - period + 1;
+      for (int ch = 0; ch < 2; ch++) begin
+        ref_model[ch].refuse_to = last_refused;
+        ref_model[ch].quiet_until = last_refused + 33;
+        if (which == 2) ref_model[ch].aclk_reset_rise(taken);
+      end
+      if (probe == PROBE_RISE_REFUSED) put(0, last_refused, 0, OP_ACT2, 1);
+      if (probe == PROBE_RISE_TAKEN) put(0, last_refused + 1, 0, OP_ACT2, 1);
+      put(1, last_refused - 1, 0, OP_PRE, 'h20);
+      mrw(1, last_refused + 1, 'h11, 'h2a);
+      if (which == 1 && traffic)
+        for (int d = 0; d < dies; d++) put(0, last_refused + 1 + d, d, OP_PRE, 'h20);
+      for (int ch = 0; ch < 2; ch++) mrr(ch, last_refused + 32, 'h11);
+      mrr(0, last_refused + 34, 'h11);
+      mrr(1, last_refused + 33, 'h11);
+      wait_edge(last_refused + 34);
+      wait_kept_drained();
       for (int d = 0; d < dies; d++)
-        for (int ch = 0; ch < 2; ch++) put(ch, taken + 4 + d, d, OP_PRE, 'h20);
-      mrr(0, taken + 20, 'h11);
-      mrr(1, taken + 40, 'h11);
+        for (int ch = 0; ch < 2; ch++) put(ch, edge_n + 2 + d, d, OP_PRE, 'h20);
     end
 
     // Status after the reset settles
@@ -1322,6 +1461,103 @@ module odell_dsq_tb;
     if (traffic) stream(300, 50, 10, 20, 0);
     gen_stop_all();
     wait_quiet();
+  endtask
+
+  // ACLK reset with a train of writes in flight. The WR32 in the middle has
+  // its first word in slot 1 of the last ACLK edge before the reset and its
+  // second word due in slot 0 of the first edge in reset, so it is kept
+  // whole only if the second word waits in the write buffer.
+  task automatic kept_write_episode();
+    int wl_kept = 24;
+    int a1;
+    int split;
+    int fall_edge;
+    int rise_edge;
+    int taken;
+    int last_refused;
+    int n;
+    int k;
+
+    wait_quiet();
+    n = edge_n + 2;
+    mrw(0, n, 2, wl_kept);
+    mrw(1, n, 2, wl_kept);
+    clear_status(n + 2);
+    wait_edges(30);
+    precharge_all(edge_n + 2);
+    open_banks(0, 0, 0, 16, 'h700);
+    open_banks(1, 0, 0, 16, 'h780);
+
+    // Writes every 2 CK up to the fall, one WR32 among them
+    a1 = edge_at_phase(edge_n + wl_kept + 24, 0);
+    split = a1 - wl_kept - 3;
+    k = 0;
+    for (n = split - 20; n <= a1 - 2; n += 2) begin
+      int bank = 4 * (k % 4) + (k / 4) % 4;
+      if (n == split) begin
+        for (int ch = 0; ch < 2; ch++) column(ch, n, 0, OP_WR32, bank, 2 * k);
+        n += 2;
+      end else
+        for (int ch = 0; ch < 2; ch++) column(ch, n, 0, OP_WR16, bank, k);
+      k++;
+    end
+    for (int ch = 0; ch < 2; ch++) kept_words_sent[ch] = 0;
+
+    // Assert just before ACLK edge A1
+    wait_edge(a1 - 1);
+    #(period_ns * 0.75 - 0.05);
+    aclk_rst_n = 0;
+    fall_edge = edge_n;
+    for (int ch = 0; ch < 2; ch++) begin
+      ref_model[ch].aclk_reset_fall(fall_edge, a1 + 8, 0);
+      ref_model[ch].refuse_from = a1 + 6;
+      ref_model[ch].refuse_to = 1000000000;
+      if (ref_model[ch].deferred.size() == 0 || ref_model[ch].deferred[0].c0 != split || ref_model[ch].deferred[0].word != 1)
+        fail($sformatf("stimulus: ch%0d WR32 of C0 %0d is not split by the ACLK reset", ch, split));
+    end
+    wait_edge(fall_edge + 30);
+
+    // Release, then row and write commands refused while kept words wait
+    reset_edge_time(0);
+    aclk_rst_n = 1;
+    rise_edge = edge_n;
+    taken = fifth_edge(2, rise_edge);
+    last_refused = taken - 3;
+    for (int ch = 0; ch < 2; ch++) begin
+      ref_model[ch].refuse_to = last_refused;
+      ref_model[ch].quiet_until = last_refused + 33;
+      ref_model[ch].aclk_reset_rise(taken);
+    end
+    n = last_refused + 1;
+    put(0, n, 0, OP_PRE, 'h20);
+    column(0, n + 1, 0, OP_WR32, 2, 10);
+    act(0, n + 2, 0, 3, 'h55);
+    put(0, n + 4, 0, OP_REF, 'h20);
+    column(0, n + 5, 0, OP_WR16, 1, 9);
+    put(0, n + 6, 0, OP_REF, 6 << 6);
+    mrw(1, n, 'h11, 'h2a);
+    put(1, n + 3, 0, OP_PRE, 5 << 6);
+    for (int ch = 0; ch < 2; ch++) mrr(ch, last_refused + 32, 'h11);
+    mrr(0, last_refused + 34, 'h11);
+    mrr(1, last_refused + 33, 'h11);
+    wait_edge(last_refused + 34);
+    wait_kept_drained();
+    for (int ch = 0; ch < 2; ch++)
+      if (kept_words_sent[ch] < 8)
+        fail($sformatf("ch%0d only %0d write words were kept through the ACLK reset", ch, kept_words_sent[ch]));
+
+    // Banks closed only now, then the status and the old write latency
+    n = edge_n + 2;
+    for (int d = 0; d < dies; d++)
+      for (int ch = 0; ch < 2; ch++) put(ch, n + d, d, OP_PRE, 'h20);
+    wait_edge(n + 30);
+    wait_quiet();
+    read_status(edge_n + 2);
+    wait_edges(40);
+    n = edge_n + 2;
+    mrw(0, n, 2, 12);
+    mrw(1, n, 2, 12);
+    wait_edges(6);
   endtask
 
   task automatic rosc_reset_episode();
@@ -1362,16 +1598,21 @@ module odell_dsq_tb;
     for (int ch = 0; ch < 2; ch++) gen_next_burst[ch] = ref_model[ch].quiet_until + 8;
 
     // Edge probes without traffic
-    reset_episode(0, 0, 0, 0);
-    reset_episode(1, 0, 3, 4);
-    reset_episode(1, 0, 2, 0);
-    reset_episode(1, 0, 0, 5);
-    reset_episode(2, 0, 0, 0);
+    reset_episode(0, 0, 0, 0, PROBE_NONE);
+    reset_episode(1, 0, 3, 4, PROBE_FALL_TAKEN);
+    reset_episode(1, 0, 2, 0, PROBE_FALL_REFUSED);
+    reset_episode(1, 0, 0, 5, PROBE_RISE_REFUSED);
+    reset_episode(1, 0, 0, 0, PROBE_RISE_TAKEN);
+    reset_episode(2, 0, 0, 0, PROBE_FALL_TAKEN);
+    reset_episode(2, 0, 0, 0, PROBE_FALL_REFUSED);
+    reset_episode(2, 0, 0, 0, PROBE_RISE_REFUSED);
+    reset_episode(2, 0, 0, 0, PROBE_RISE_TAKEN);
+    kept_write_episode();
 
     // Each reset alone in mid-traffic
-    reset_episode(0, 1, 0, 0);
-    reset_episode(1, 1, 0, 0);
-    reset_episode(2, 1, 0, 0);
+    reset_episode(0, 1, 0, 0, PROBE_NONE);
+    reset_episode(1, 1, 0, 0, PROBE_NONE);
+    reset_episode(2, 1, 0, 0, PROBE_NONE);
 
     // ROSC reset in traffic, then in self-refresh
     stream(100, 50, 10, 20, 0);
@@ -1452,6 +1693,40 @@ module odell_dsq_tb;
     wait_edges(4);
   endtask
 
+  // SRE again in the ROSC period of the SRX. The level must pass the entry
+  // synchronizer anew, two ROSC edges at least, and not reuse the old entry.
+  task automatic self_refresh_reentry();
+    int n;
+    int rosc_at_entry;
+    wait_quiet();
+    precharge_all(edge_n + 2);
+    n = edge_n + 2;
+    put(0, n, 0, OP_SR, 1);
+    put(1, n, 0, OP_SR, 1);
+    repeat (7) @(posedge rosc);
+    #(1.0);
+    @(sampled);
+    n = edge_n + 1;
+    for (int ch = 0; ch < 2; ch++) begin
+      if (srf_active[ch] !== 1'b1) fail($sformatf("ch%0d srf_active not set seven ROSC periods after SRE", ch));
+      put(ch, n, 0, OP_SR, 0);
+      put(ch, n + 6, 0, OP_SR, 1);
+    end
+    wait_edge(n + 6);
+    rosc_at_entry = rosc_edges;
+    repeat (6) @(posedge rosc);
+    #(1.0);
+    for (int ch = 0; ch < 2; ch++)
+      if (srf_active[ch] !== 1'b1) fail($sformatf("ch%0d srf_active not set six ROSC periods after a quick SRE", ch));
+      else if (srf_rise_edge[ch] - rosc_at_entry < 2)
+        fail($sformatf("ch%0d srf_active rose %0d ROSC edges after SRE", ch, srf_rise_edge[ch] - rosc_at_entry));
+    @(sampled);
+    n = edge_n + 1;
+    put(0, n, 0, OP_SR, 0);
+    put(1, n, 0, OP_SR, 0);
+    wait_edges(10);
+  endtask
+
   task automatic test_selfrefresh();
     int n = ref_model[0].quiet_until + 4;
     mrw(0, n, 'h11, 3);
@@ -1460,6 +1735,7 @@ module odell_dsq_tb;
     srf_checking[0] = 1;
     srf_checking[1] = 1;
     for (int i = 0; i < 16; i++) self_refresh_episode(i, i != 5);
+    self_refresh_reentry();
     stream(200, 50, 10, 20, 5);
   endtask
 
@@ -1649,13 +1925,21 @@ module odell_dsq_tb;
       wait_edges(4);
       for (int ma = 1; ma <= 10; ma++) begin
         int value = (ma == 3) ? 1 : (ma == 1 ? 40 : ma == 2 ? 13 : 60 + ma);
-        if (set == 0 && ma <= 3) value = ma == 1 ? 36 : ma == 2 ? 12 : 0;
+        if (set == 0 && ma <= 3) value = ma == 1 ? 36 : ma == 2 ? 12 : 3;
         n = edge_n + 3;
         mrr(0, n, ma);
         mrw(1, n, ma, value);
         mrr(1, n + 4, ma);
-        wait_edge(n + 6);
+        mrw(0, n + 6, ma, value);
+        mrr(0, n + 10, ma);
+        wait_edge(n + 12);
         wait_quiet();
+      end
+      if (set == 0) begin
+        n = edge_n + 2;
+        mrw(0, n, 3, 0);
+        mrw(1, n, 3, 0);
+        wait_edges(4);
       end
       n = edge_n + 2;
       mrr(0, n, 'h10);
@@ -1675,6 +1959,40 @@ module odell_dsq_tb;
     mrw(0, n, 'h10, 0);
     mrw(1, n, 'h10, 0);
     wait_edges(4);
+
+    // Busy window of every bank, with TRP raised to cover a whole die
+    $display("BENCH INFO edge %0d: %s", edge_n, "busy and ready of every bank");
+    precharge_all(edge_n + 2);
+    wait_edges(ref_model[0].trp());
+    n = edge_n + 2;
+    mrw(0, n, 5, 100);
+    mrw(1, n, 5, 100);
+    wait_edges(4);
+    for (int d = 0; d < dies; d++) begin
+      n = edge_n + 2;
+      for (int ch = 0; ch < 2; ch++) begin
+        put(ch, n, d, OP_PRE, 'h20);
+        for (int b = 0; b < 16; b++) act(ch, n + 2 + 2 * b, d, b, 'h40 * d + b);
+      end
+      wait_edge(n + 104);
+    end
+    n = edge_n + 2;
+    mrw(0, n, 5, 18);
+    mrw(1, n, 5, 18);
+    wait_edges(4);
+
+    // A column command one edge after its ACT
+    for (int d = 0; d < dies; d++) begin
+      n = edge_n + 2;
+      for (int ch = 0; ch < 2; ch++)
+        for (int b = 0; b < 16; b++) begin
+          act(ch, n + 3 * b, d, b, 'h80 + 'h40 * d + b);
+          column(ch, n + 3 * b + 2, d, (b % 2) ? OP_WR16 : OP_RD16, b, b);
+        end
+      wait_edge(n + 50);
+    end
+    precharge_all(edge_n + 2);
+    status_case_end();
 
     // RL and WL changed in the operating set, below their floors too
     $display("BENCH INFO edge %0d: %s", edge_n, "rl and wl changed");
@@ -1696,7 +2014,7 @@ module odell_dsq_tb;
 
     // Illegal cases, one STATUS read each
     $display("BENCH INFO edge %0d: %s", edge_n, "illegal cases");
-    for (int k = 0; k < 22; k++) begin
+    for (int k = 0; k < 26; k++) begin
       int c = k % 2;
       n = edge_n + 2;
       case (k)
@@ -1722,6 +2040,16 @@ module odell_dsq_tb;
         19: begin put(c, n, 0, OP_PD, 1); put(c, n + 3, 0, OP_MRR, 1); put(c, n + 5, 0, OP_PD, 1); put(c, n + 7, 0, OP_PD, 0); end
         20: begin put(c, n, 0, OP_SR, 0); put(c, n + 2, 0, OP_RSV, 0); end
         21: put(c, n, 0, OP_SR, 1);
+        22: begin mrr(c, n, 1); mrr(c, n + 1, 2); mrr(c, n + 3, 4); end
+        23: begin column(c, n, 0, OP_RD32, 0, 6); mrr(c, n + 2, 1); mrr(c, n + 4, 2); column(c, n + 5, 0, OP_RD16, 0, 9); end
+        24: begin put(c, n, 0, OP_PD, 1); put(c, n + 2, 0, OP_SR, 0); put(c, n + 4, 0, OP_PD, 0); end
+        25: begin
+          precharge_all(n);
+          n = edge_n + 2;
+          put(c, n, 0, OP_SR, 1);
+          put(c, n + 2, 0, OP_PD, 0);
+          put(c, n + 4, 0, OP_SR, 0);
+        end
       endcase
       status_case_end();
     end
@@ -1853,9 +2181,80 @@ module odell_dsq_tb;
     case (name)
       "ACT1", "RD16", "RD32", "WR16", "WR32", "MRW1": return 2;
       "ACT2", "PRE", "REFPB", "CAS", "MRW2", "MRR": return 1;
+      "CKRST", "ROSCRST", "CKSTOP": return 1;
       default: return 0;
     endcase
   endfunction
+
+  // Bench actions of a trace, beside its commands
+  typedef struct {
+    int    cycle;
+    int    channel;
+    string name;
+    int    argument;
+  } directive_t;
+
+  function automatic bit is_directive(string name);
+    return name == "CKRST" || name == "ROSCRST" || name == "CKSTOP" || name == "NOWORD";
+  endfunction
+
+  // CK reset pulse of the given length, then the CK domain from its fifth edge
+  task automatic trace_ck_reset(int length);
+    int fall_edge;
+    int taken;
+    ck_rst_n = 0;
+    fall_edge = edge_n;
+    for (int ch = 0; ch < 2; ch++) begin
+      ref_model[ch].make_all_maybe(fall_edge);
+      ref_model[ch].ignore_cmds = 1;
+      srf_clear_edge[ch] = fall_edge;
+    end
+    wait_edges(length);
+    ck_rst_n = 1;
+    taken = edge_n + 5;
+    wait_edge(taken - 1);
+    for (int ch = 0; ch < 2; ch++) begin
+      if (srf_active[ch] !== 1'b0) fail($sformatf("ch%0d srf_active still %b after the CK reset", ch, srf_active[ch]));
+      ref_model[ch].ignore_cmds = 0;
+      ref_model[ch].reset_ck_domain(taken);
+      ref_model[ch].quiet_until = taken + 32;
+    end
+  endtask
+
+  // ROSC reset pulse of the given number of ROSC periods. In self-refresh
+  // the level must return by the eighth ROSC edge after the release: the
+  // domain takes its first transfer at the fifth edge, then the entry
+  // synchronizer and the level register follow.
+  task automatic trace_rosc_reset(int periods);
+    rosc_rst_n = 0;
+    repeat (periods) @(posedge rosc);
+    #(rosc_ns * 0.3);
+    rosc_rst_n = 1;
+    repeat (8) @(posedge rosc);
+    #(1.0);
+    for (int ch = 0; ch < 2; ch++)
+      if (ref_model[ch].mode == 2 && srf_active[ch] !== 1'b1)
+        fail($sformatf("ch%0d srf_active not back eight ROSC edges after the ROSC reset in self-refresh", ch));
+  endtask
+
+  task automatic run_directive(directive_t d);
+    case (d.name)
+      "CKRST": begin
+        for (int ch = 0; ch < 2; ch++)
+          if (ref_model[ch].mode == 2 && srf_active[ch] !== 1'b1)
+            fail($sformatf("stimulus: ch%0d in self-refresh without srf_active at the CK reset", ch));
+        trace_ck_reset(d.argument);
+      end
+      "ROSCRST": begin
+        for (int ch = 0; ch < 2; ch++)
+          if (ref_model[ch].mode == 2 && srf_active[ch] !== 1'b1)
+            fail($sformatf("stimulus: ch%0d in self-refresh without srf_active at the ROSC reset", ch));
+        trace_rosc_reset(d.argument);
+      end
+      "CKSTOP": stop_ck(0, $realtime + d.argument * period_ns, period_ns);
+      "NOWORD": ref_model[d.channel].fault_plan.push_back(F_MISSING);
+    endcase
+  endtask
 
   function automatic bit is_number(string text, int radix);
     if (text.len() == 0) return 0;
@@ -1896,8 +2295,9 @@ module odell_dsq_tb;
   endfunction
 
   task automatic run_trace(string path);
-    int    file;
-    string line;
+    int         file;
+    string      line;
+    directive_t directives [$];
     int    line_number = 0;
     int    last_cycle = 0;
     file = $fopen(path, "r");
@@ -1928,7 +2328,7 @@ module odell_dsq_tb;
       a0 = 0;
       a1 = 0;
       if (count < 4 || !is_number(fields[0], 10) || !is_number(fields[1], 10) || !is_number(fields[2], 10) ||
-          !command_code(fields[3], op, fixed) || (count > 4 && !is_number(fields[4], 16)) ||
+          !(is_directive(fields[3]) || command_code(fields[3], op, fixed)) || (count > 4 && !is_number(fields[4], 16)) ||
           (count > 5 && !is_number(fields[5], 16)) || count > 6 || count - 4 != arguments_of(fields[3])) begin
         fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
         continue;
@@ -1942,14 +2342,18 @@ module odell_dsq_tb;
         fail($sformatf("%s line %0d names channel %0d die %0d", path, line_number, ch, die));
         continue;
       end
-      put(ch, first_edge + cycle, die, op, operand_of(op, fixed, a0, a1));
+      if (is_directive(fields[3])) directives.push_back('{cycle, ch, fields[3], a0});
+      else put(ch, first_edge + cycle, die, op, operand_of(op, fixed, a0, a1));
       if (cycle > last_cycle) last_cycle = cycle;
     end
     $fclose(file);
 
-    // Follow set switches so that the core dies keep their access time
+    // Follow set switches so that the core dies keep their access time.
+    // NOWORD acts before the edge of its write, the others after their edge.
     while (edge_n < first_edge + last_cycle + 8) begin
       @(sampled);
+      for (int i = 0; i < directives.size(); i++)
+        if (edge_n == first_edge + directives[i].cycle - (directives[i].name == "NOWORD" ? 1 : 0)) run_directive(directives[i]);
       for (int ch = 0; ch < 2; ch++) core[ch].nacc = NACC[ref_model[ch].fsp_op];
       if (ref_model[0].fsp_op == ref_model[1].fsp_op) next_period_ns = SET_CK_NS[ref_model[0].fsp_op];
       period_ns = next_period_ns;
@@ -1981,9 +2385,6 @@ module odell_dsq_tb;
       for (int ch = 0; ch < 2; ch++) ref_model[ch].ignore_cmds = 1;
       wait_edge(first_edge - 1);
       for (int ch = 0; ch < 2; ch++) ref_model[ch].ignore_cmds = 0;
-      host_check = 0;
-      core[0].strict = 0;
-      core[1].strict = 0;
       $display("BENCH INFO trace %s", name);
       run_trace({"tests/cases/", name});
       for (int ch = 0; ch < 2; ch++) begin
@@ -2019,7 +2420,6 @@ module odell_dsq_tb;
       gen_multi_cs[ch] = 1;
       gen_next_burst[ch] = ref_model[ch].quiet_until + 4 + urand(4);
       ref_model[ch].mask_percent = 20;
-      core[ch].early_percent = 30;
     end
     wait_edges(12000);
   endtask

@@ -4,6 +4,7 @@
 # PREab and ACT that follow reach core dies in normal operation.
 
 10  0 0 SRE
+400 0 0 CKRST 4
 460 0 0 PREAB
 480 0 0 ACT1 0 0001
 481 0 0 ACT2 0001

@@ -168,7 +168,7 @@ early: $(PLACED)
 
 # The bench runs and the four-state simulation need only the sources.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 fourstate:
 	tests/fourstate/run.sh

@@ -53,3 +53,11 @@ reason = "synthesis leaves SE and SI of the scan flops open, the floorplan joins
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from one clock tree to another, open while that tree's clock is low"
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "dsq_clkgen"
+reason = "the DCLK and ACLK flops are written with blocking assignments so that the divided edges fall in the CK time step, as the balanced trees place them; read as ordinary flops they switch after the CK-domain updates and every DCLK and ACLK register samples one CK late"

@@ -1712,9 +1712,13 @@ module odell_dsq_tb;
       put(ch, n, 0, OP_SR, 0);
       put(ch, n + 6, 0, OP_SR, 1);
     end
-    wait_edge(n + 6);
+    wait_edge(n + 10);
     rosc_at_entry = rosc_edges;
-    repeat (6) @(posedge rosc);
+    @(posedge rosc);
+    #(1.0);
+    for (int ch = 0; ch < 2; ch++)
+      if (srf_active[ch] !== 1'b0) fail($sformatf("ch%0d srf_active set one ROSC edge after SRE", ch));
+    repeat (5) @(posedge rosc);
     #(1.0);
     for (int ch = 0; ch < 2; ch++)
       if (srf_active[ch] !== 1'b1) fail($sformatf("ch%0d srf_active not set six ROSC periods after a quick SRE", ch));

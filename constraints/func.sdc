@@ -57,9 +57,11 @@ create_clock -name rosc -period 38460 [get_ports rosc]
 set_clock_uncertainty -setup 1153.8 [get_clocks rosc]
 set_clock_uncertainty -hold  8      [get_clocks rosc]
 
-# rosc is asynchronous to every other clock. Its crossings enter two-stage
-# synchronizers or the asynchronous clear of the self-refresh flop, so each
-# keeps a bound of one ck period on its wire and has no hold check.
+# rosc is asynchronous to every other clock. From ck it takes only SRFINT,
+# static while the timer runs, and the self-refresh clear, which SRX and the
+# CK reset drive into the asynchronous clear of the active flop and of both
+# synchronizer stages. Each keeps a bound of one ck period on its wire and has
+# no hold or removal check.
 set_max_delay 938 -ignore_clock_latency -from [get_clocks ck] -to [get_clocks rosc]
 set_false_path -hold -from [get_clocks ck] -to [get_clocks rosc]
 

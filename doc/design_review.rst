@@ -6,10 +6,14 @@ The plan was reviewed before any design work by reviewers who had no part in it
 and were given only the block's requirements and the plan. They worked concrete
 cases through it step by step and reported only the faults that they could show
 with a failing case. DR-01 to DR-14 come from that review and R2-1 to R2-6 from
-a second review of the revised plan. Every fix is now part of the specification.
+a second review of the revised plan. M-1 to M-7 are the faults that the
+protocol models found in the interface specification. Every fix is now part of
+the specification.
 
-No covering test or run has been made yet, so every finding stays open until its
-test or run passes. The findings are listed in the following table.
+Each finding stays open until the test or run that covers it passes, and this
+table records no result. The bench runs are those of the testbench, and each
+trace is a file in ``tests/cases/`` replayed by the ``cases`` run. The findings
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +73,7 @@ test or run passes. The findings are listed in the following table.
      - The divider runs through the reset of any one domain, stops only while
        all three CK-derived resets are asserted, and is released ahead of the
        DCLK and ACLK resets.
-     - four-state simulation, ``resets``
+     - ``tests/fourstate/run.sh``, ``resets``
    * - DR-07
      - Every latency is fixed in cycles, so at 3,200 Mbps the path from RD to the
        PHY port is far longer in nanoseconds than at 8,533 Mbps. A read latency
@@ -104,7 +108,7 @@ test or run passes. The findings are listed in the following table.
      - moderate
      - ``test_mode`` holds both forwarded clocks and the array command, write
        valid, self-refresh and read valid outputs at 0.
-     - scan shift simulation
+     - ``make scan_sim``
    * - DR-11
      - Nine SRAMs side by side in channel 0's 87-um arm leave 11.8 um in all,
        less than one tapped channel, so seven macros face a neighbour's back and
@@ -113,8 +117,7 @@ test or run passes. The findings are listed in the following table.
      - Pin-facing MY and R0 pairs around logic channels of at least 14 um,
        channel 0 in rows of five and four, and S and the band depths derived
        again at the first synthesis.
-     - ``scripts/check_floorplan``, global-route congestion of the first placed
-       run
+     - ``scripts/check_floorplan.tcl``, the sign-off routing check
    * - DR-12
      - CK registers at 350 ps and a crossing branch at the divided clocks'
        420 ps already differ by 70 ps, so any tree spread over 10 ps breaks the
@@ -122,7 +125,7 @@ test or run passes. The findings are listed in the following table.
      - serious
      - The crossing branch at about 385 ps, 35 ps from both targets, and each
        tree's own spread within 45 ps.
-     - the clock script, at SS and FF
+     - ``scripts/clock_report.tcl``, at SS and FF
    * - DR-13
      - The SRAM's Liberty view already charges about 3.0 mW per macro, so a
        further 1.5 mW per macro counts macro power twice. The block's share of
@@ -131,7 +134,7 @@ test or run passes. The findings are listed in the following table.
      - No macro power is added. The share is not split, because the block is
        one level and the whole 3% is its own. The integration notes state that
        the die's drop above M7 is outside it.
-     - the sign-off IR check at SS, sources at the M8 crossings
+     - the sign-off ``ir`` check at SS, sources at the M8 crossings
    * - DR-14
      - The second write-buffer read of an ACLK period replaces the first read's
        SRAM output about 2.1 ns after the first DCLK edge, before the ACLK slot
@@ -146,8 +149,9 @@ test or run passes. The findings are listed in the following table.
        returns old data.
      - serious
      - Two write command slots per ACLK, separate from the four command slots,
-       which the core dies apply ahead of the command slots.
-     - ``bursts``, ``tests/cases`` trace
+       which the core dies apply ahead of the command slots. A same-bank RD sees
+       the new data from C0 at least WL + BL/n + 1 CK after the C0 of the WR.
+     - ``bursts``, ``cases`` with ``set2_read_behind_write.cmd``
    * - R2-2
      - The divider parks while a row command still waits in the queue for its
        ACLK edge. The command reaches the core dies only after the restart, out
@@ -155,8 +159,10 @@ test or run passes. The findings are listed in the following table.
      - serious
      - The divider parks only after full drain of the pipeline, the command
        register, tokens, write words and reads, and one more ACLK period with the
-       array and read ports idle.
-     - ``divider``, ``tests/cases`` trace
+       array and read ports idle. The host stops CK no sooner than 40 CK after
+       both channels allow it, 13 CK after RL of the last read and 20 CK after
+       WL of the last write.
+     - ``divider``, ``cases`` with ``refab_powerdown_park.cmd``
    * - R2-3
      - The synchronizer asserts a reset between clock edges into registers with
        synchronous resets. Some registers of one array command reset an edge
@@ -164,13 +170,14 @@ test or run passes. The findings are listed in the following table.
      - serious
      - Two plain registers after each reset synchronizer, so that assertion is a
        timed path like release.
-     - static timing of the reset retiming paths, ``resets``
+     - the sign-off ``slack`` check on the reset retiming paths, ``resets``
    * - R2-4
      - Clearing the self-refresh toggle at exit changes it whenever it was 1,
        and the core dies take that change as one more refresh request.
      - serious
-     - SRX never clears the toggle. It clears only the active level,
-       asynchronously, and the core dies refresh only while that level is 1.
+     - SRX never clears the toggle. It clears the active level and both
+       synchronizer stages asynchronously until the next SRE, and the core dies
+       refresh only while the active level is 1.
      - ``selfrefresh``
    * - R2-5
      - After an ACLK reset, halves of reads sent before the reset can still
@@ -178,12 +185,69 @@ test or run passes. The findings are listed in the following table.
      - serious
      - Reads are refused for 32 CK after every CK-derived reset, which outlasts
        every old return at every set point, and halves that no read expects are
-       discarded.
-     - ``resets``, ``tests/cases`` trace
+       discarded. Writes taken before an ACLK reset are kept and leave after it,
+       and ACT, PRE, REF and WR are refused while they wait.
+     - ``resets``
    * - R2-6
      - With one chip select per channel nothing defines which core die a command
        addresses, so the bank state of two or three dies cannot be kept.
      - moderate
-     - One chip select per tracked die, ``chN_cs[DIES_PER_CHANNEL-1:0]``, and the
-       lowest selected die is addressed.
-     - ``random``, ``tests/cases`` trace
+     - One chip select per tracked die, ``chN_cs[DIES_PER_CHANNEL-1:0]`` with
+       ``DIES_PER_CHANNEL`` = 3, and the lowest selected die is addressed.
+     - ``random``, ``cases`` with ``two_die_bank3.cmd``
+   * - M-1
+     - A WR16 with auto-precharge whose word is not presented leaves the bank
+       open on the core die, and the next ACT reaches an open bank.
+     - serious
+     - The write slot of a missing word is still sent, with every byte masked
+       and its auto-precharge bit, and sets STATUS.WR_MISSING.
+     - ``cases`` with ``model_wr_missing_autoprecharge.cmd``, ``make model``
+   * - M-2
+     - SRX before the self-refresh active level has risen lets the synchronized
+       SRE raise it after the exit.
+     - serious
+     - SRX clears the active level and both synchronizer stages asynchronously
+       and holds them until the next SRE.
+     - ``selfrefresh``, ``cases`` with ``model_srx_before_srf_active.cmd``,
+       ``make model``
+   * - M-3
+     - A CK reset in self-refresh leaves the active level at 1, and SRX is
+       illegal in normal operation.
+     - serious
+     - The CK reset clears the active level and both synchronizer stages as SRX
+       does.
+     - ``cases`` with ``model_ck_reset_in_self_refresh.cmd``, ``make model``
+   * - M-4
+     - A ROSC reset in self-refresh clears the active level, and only a new SRE
+       would set it again.
+     - moderate
+     - The ROSC reset leaves the first synchronizer stage set, so the level
+       returns through the synchronizer after ``rosc_rst_n`` is released.
+     - ``cases`` with ``model_rosc_reset_in_self_refresh.cmd``, ``make model``
+   * - M-5
+     - A RD32 at ``e`` and PDE at ``e + 5`` let the host stop CK at ``e + 45``
+       under a read term of RL + 10, before the divider parks.
+     - serious
+     - The host's read term is ``e + RL + 13``, and RL + 12 fails in the bank
+       pipeline model.
+     - ``divider``, ``cases`` with ``model_ck_stop_after_read.cmd``,
+       ``make model``
+   * - M-6
+     - No rule bounds a same-bank RD or PRE after a WR, so a PRE can reach the
+       core die ahead of the write and a near RD returns old data.
+     - serious
+     - A RD to a WR's bank sees the new data from C0 at least WL + BL/n + 1 CK
+       after the WR's C0, and a nearer one returns old or new data. PRE and
+       PREab after a write are timed by the host's write recovery, and TWRAP is
+       at least WL + 12.
+     - ``bursts``, ``cases`` with ``model_write_read_least_gap.cmd`` and
+       ``model_write_precharge_gap.cmd``, ``make model``
+   * - M-7
+     - After a CK reset the bank table is IDLE while a core die holds an open
+       row, and a DCLK or ACLK reset cancels row commands that the table
+       already holds.
+     - serious
+     - After any CK, DCLK or ACLK reset the host sends PREab to every core die,
+       after SRX if needed, before any other row or column command.
+     - ``resets``, ``cases`` with ``model_ck_reset_open_row.cmd``,
+       ``make model``

@@ -11,8 +11,8 @@ it. Ports, registers and their timing are given in the interface specification,
 and the derivations behind the figures below in the odell-dsq design
 specification.
 
-Nothing has been built yet. Every view and figure below is planned or derived,
-and the figures that rest on the SRAM's typical-only view are estimates.
+Every view and figure below is planned or derived, and the figures that rest on
+the SRAM's typical-only view are estimates.
 
 1. PHY
 ======
@@ -22,8 +22,9 @@ and the figures that rest on the SRAM's typical-only view are estimates.
 
 ``chN_ca`` and ``chN_cs`` are sampled on every CK rising edge. The PHY presents
 both halves of the command word together, the rising-edge half in
-``ca[13:7]``. ``chN_cs`` has one bit per tracked core die, and a command
-addresses the lowest die whose bit is 1.
+``ca[13:7]``. ``chN_cs`` has one bit per tracked core die, three as built
+(``DIES_PER_CHANNEL`` = 3), and a command addresses the lowest die whose bit
+is 1.
 
 1.2 Write data
 --------------
@@ -33,7 +34,8 @@ check bits and ``chN_wr_valid``, for the DCLK edge given in the interface
 specification, section 3.2. For a WR16 with C0 at ``e`` that is the first DCLK
 edge after ``e + WL + 2``, and a WR32 has its second word at the next DCLK edge.
 A word at any other edge is ignored and sets STATUS.WR_NOTOKEN. A word that the
-PHY does not deliver is dropped with its write and sets STATUS.WR_MISSING.
+PHY does not deliver sets STATUS.WR_MISSING, and its write slot still leaves with
+every byte masked and with its auto-precharge bit.
 
 1.3 Read data
 -------------
@@ -82,8 +84,10 @@ that period must then see the written data.
 2.2 Read return
 ---------------
 
-The core dies' access time is taken as 18 ns, which is Nacc ACLK periods rounded
-up. The core dies must return read data in command order, one 256-bit half in
+The core dies' access time is taken as 15 ns, counted from the slot time at
+which a die takes the command. Nacc counts from the loading of the command word,
+so it covers that time and the slot offset of up to 3 CK (section 5). The core
+dies must return read data in command order, one 256-bit half in
 each data slot, slot 0 before slot 1, with ``chN_arr_rvalid`` set for each slot
 that holds a half. The halves of the reads in one command word must come no later
 than Nacc ACLK periods after that word is loaded, two per ACLK period. A RD16
@@ -98,8 +102,10 @@ the core dies must synchronize. A core die starts a refresh only while the
 active level is 1, and one refresh for each change of the toggle. The toggle is
 never cleared by SRX, so an exit never requests a refresh.
 
-SRX clears the active level asynchronously within 2 CK and the clear path after
-its C0. A refresh whose toggle change the core dies took while the level was
+SRX clears the active level and both stages of its synchronizer asynchronously,
+within 2 CK and the clear path after its C0, and holds them until the next SRE.
+A CK reset clears them in the same way. After ``rosc_rst_n`` is released during
+self-refresh, the active level returns through the synchronizer. A refresh whose toggle change the core dies took while the level was
 still 1 may run on past that point. The host's exit time must therefore cover
 2 CK, the core dies' synchronizer time on the active level, and one all-bank
 refresh of the core dies.
@@ -131,12 +137,13 @@ edge of the command named.
 Command                           CK may stop after
 ================================  =====================================
 later of the two stop commands    ``s + 40``
-last read, at ``r``               ``r + RL + 10``
+last read, at ``r``               ``r + RL + 13``
 last write, at ``w``              ``w + WL + 20``
 ================================  =====================================
 
-With the reset values of WL the write term never exceeds the first. At the
-8,533 Mbps set point the read term can, because its least RL is 33 CK. On
+With the reset values of WL the write term never exceeds the first. With the
+reset values of RL the read term can at the 8,533 and 6,400 Mbps set points,
+where RL + 13 is 46 and 42 CK. On
 restart the first command on either channel releases the divider, and DCLK and
 ACLK rise together at the next CK edge in the same phase to CK as after reset.
 
@@ -144,13 +151,12 @@ ACLK rise together at the next CK edge in the same phase to CK as after reset.
 ======================
 
 The block drops commands that break the bank rules of the interface
-specification, section 2.4, but it relies on the host to order a write ahead of
-later commands to the same bank. A RD, PRE or PREab to a bank must come at least
-1 CK after the end of the data of a write to that bank, which is ``e + WL + 2``
-for a WR16 at ``e`` and ``e + WL + 4`` for a WR32. The host's write-to-read time,
-taken as max(4 CK, 10 ns), and its write recovery time meet this at every set
-point, with 3 CK to spare at 3,200 Mbps. TWRAP must be at least WL + 5, which the reset values exceed by
-31, 21 and 9 CK at sets 0, 1 and 2.
+specification, section 2.4, but it does not check write recovery or
+write-to-read time. A same-bank RD sees the written data from the C0 given
+there, 1 CK after the end of the write data, and the host's write-to-read time,
+taken as max(4 CK, 10 ns), meets that at every set point with 3 CK to spare at
+3,200 Mbps. A PRE or PREab after a write is timed by the host's write recovery.
+A host that raises WL must keep TWRAP at least WL + 12.
 
 5. Least read latency
 =====================
@@ -165,7 +171,7 @@ Set    Data rate   CK period  ACLK period  Nacc  Least RL   In ns
 =====  ==========  =========  ===========  ====  =========  ========
 0      8,533 Mbps  0.938 ns   3.752 ns     5     33 CK      31.0 ns
 1      6,400 Mbps  1.250 ns   5.000 ns     4     29 CK      36.3 ns
-2      3,200 Mbps  2.500 ns   10.000 ns    2     21 CK      52.5 ns
+2      3,200 Mbps  2.500 ns   10.000 ns    3     25 CK      62.5 ns
 =====  ==========  =========  ===========  ====  =========  ========
 
 6. Resets
@@ -184,16 +190,20 @@ The divider runs unless ``ck_rst_n``, ``dclk_rst_n`` and ``aclk_rst_n`` are all
 0, and every DCLK and ACLK register is reset by its own clock once it runs. The
 inputs may therefore be released in any order. What each reset alone does is
 given in the interface specification, section 7.2. After every reset of CK,
-DCLK or ACLK, RD16, RD32 and MRR are refused with STATUS.REFUSED for 32 CK, and
-every other command is taken from the first edge.
+DCLK or ACLK, RD16, RD32 and MRR are refused with STATUS.REFUSED for 32 CK.
+Writes taken before an ACLK reset are kept in the write buffer and leave after
+it, and ACT, PRE, REF, WR16 and WR32 are refused while they wait. The core dies
+are not reset, so after any CK, DCLK or ACLK reset the host must send PREab to
+every core die, after SRX if the channel was in self-refresh, before any other
+row or column command.
 
 7. Test mode
 ============
 
 ``test_mode`` is static, 1 only in scan test. It selects ``sclk`` (100 MHz) for
 every register through the clock multiplexers and holds every internal reset
-inactive. ``scan_en`` selects shift. There are 32 chains of about 380 flops
-between ``scan_in[31:0]`` and ``scan_out[31:0]``. The shift port budget is 40%
+inactive. ``scan_en`` selects shift. There are 32 chains of about 318 flops
+at ``DIES_PER_CHANNEL`` = 3 between ``scan_in[31:0]`` and ``scan_out[31:0]``. The shift port budget is 40%
 of the ``sclk`` period for inputs and outputs.
 
 While ``test_mode`` is 1, the array command and write valid bits, both
@@ -235,7 +245,7 @@ SPEF     extracted parasitics of the routed block                            pla
 SDC      constraints for the ``func`` and ``shift`` modes                    planned
 =======  ==================================================================  =======
 
-The LEF's size is the 174 by 174 um bounding box, so the PHY is placed inside it,
+The LEF's size is the 172.8 by 172.8 um bounding box, so the PHY is placed inside it,
 in the notch at its lower left, which the abstract leaves free on every layer. The pins sit on the notch's upper edge (channel 0 PHY,
 M5 and M7), the notch's right edge (channel 1 PHY, M4 and M6), the top edge
 (channel 0 array, M5 and M7), the right edge (channel 1 array, M4 and M6), and

@@ -160,8 +160,10 @@ dropped as illegal.
 2.4 Bank state
 --------------
 
-The channel keeps, for each bank of each tracked core die, an open row and one
-of the states IDLE, ACTIVE and BUSY with the CK edge at which BUSY ends. Every
+The channel keeps, for each bank of each tracked core die, one of the states
+IDLE, ACTIVE and BUSY with the CK edge at which BUSY ends. The open row itself is
+held by the core dies, because no command or output of the block depends on it.
+Every
 rule counts from the C0 edges of the commands concerned, and the values are
 those of the operating set (section 5) when the command is taken. A command is
 legal under the rules of the following table, and an illegal command is dropped

@@ -10,15 +10,16 @@ by link ECC and leaves on the array bus with its own command. Read data comes
 back on the array bus and leaves for the PHY with link-ECC parity at the
 programmed read latency.
 
-The block is one flat ASAP7 level named ``odell_dsq``, with about 52,000 cells
-and 18 SRAM macros. Its outline is an L around the PHY, and because ASAP7 rows
+The block is one flat ASAP7 level named ``odell_dsq``, planned at about 52,000
+cells, with 18 SRAM macros. Its outline is an L around the PHY, and because ASAP7 rows
 cannot turn, one hardened channel could not serve both arms. The ports and
 registers are given in the interface specification, which governs wherever the
 two documents differ. The results of the protocol models are given in odell-dsq
 protocol models.
 
-No run has been made yet. Every figure in this document is planned or derived,
-and those that rest on the SRAM's typical-only view are estimates.
+Figures in this document are planned or derived unless they name the run that
+measured them, and those that rest on the SRAM's typical-only view are
+estimates.
 
 1. Design
 =========
@@ -27,9 +28,9 @@ and those that rest on the SRAM's typical-only view are estimates.
 -----------------
 
 Each channel is one instance of ``dsq_channel``. The number of core dies that a
-channel tracks is the parameter ``DIES_PER_CHANNEL`` (D). It is planned at 2,
-may be 1 to 3, and is fixed at the first synthesis to the value whose cell count
-lies nearest 52,000. The units of one channel are listed in the following table,
+channel tracks is the parameter ``DIES_PER_CHANNEL`` (D). It was planned at 2, may be
+1 to 3, and was fixed at the first synthesis to the value whose cell count lies
+nearest 52,000, which is 3. The units of one channel are listed in the following table,
 hardest first, with their planned cell counts at D = 2.
 
 ==================  ========  ======================================================  =======
@@ -55,6 +56,28 @@ synchronizers and retiming) are shared and add about 400 cells, for 52,000 in
 all. Each core die adds or removes about 4,200 cells per channel, so D = 1 gives
 about 43,600 cells and D = 3 about 60,400. SRAMs, clock gates, clock
 multiplexers and synchronizers sit behind wrappers.
+
+The block as built is far smaller than this estimate. Synthesis gives about
+36,600 cells at D = 2 and about 39,000 to 40,300 at D = 3, depending on the RTL
+version (runs/001_first_placement.rst has the first counts). No logic is added
+to reach 52,000. The open row of each bank is not held in the block, because no
+output of the block reads it, and the core dies hold it. The measured cells per
+channel at D = 2 are given in the following table. They come from an ASAP7 LVT
+mapping of the RTL with the units kept apart, which is not part of the flow and
+has no run record.
+
+==================  =======
+Unit                Cells
+==================  =======
+``dsq_col_engine``  5,063
+``dsq_wr_path``     3,859
+``dsq_array_if``    2,563
+``dsq_rd_path``     2,495
+``dsq_bank_seq``    2,399
+``dsq_mode_regs``   1,275
+``dsq_cmd_decode``  266
+``dsq_refresh``     52
+==================  =======
 
 1.2 Data flow
 -------------
@@ -132,13 +155,15 @@ row or read command at ``c``   ``c + 15``          command register loaded by ``
                                                    idle from 4 CK later, one idle period
 write at ``w``                 ``w + WL + 20``     last write slot by ``w + WL + 12``
                                                    (section 6.2), then as above
-read at ``r``                  ``r + RL + 10``     last word leaves by ``r + RL + 4``, next
-                                                   ACLK edge within 2 CK, one idle period
+read at ``r``                  ``r + RL + 13``     second word of a RD32 leaves by
+                                                   ``r + RL + 4``, then drain and one idle
+                                                   period, worst case of the bank
+                                                   pipeline model (``make model``)
 =============================  ==================  =========================================
 
 CK must not stop before the divider has parked. The host's stop rule of the
 interface specification (section 6) covers every bound of the table: 40 CK after
-both channels allow the stop, 10 CK after ``e + RL`` of the last read and 20 CK
+both channels allow the stop, 13 CK after ``e + RL`` of the last read and 20 CK
 after ``e + WL`` of the last write. A frequency-set switch is complete only when both
 channels have switched.
 
@@ -214,13 +239,18 @@ Capture also runs on ``sclk`` through the same multiplexers and is not a separat
 sign-off mode.
 
 Full scan covers every register except the divider flops, the reset
-synchronizers, the self-refresh active flops (section 8) and the first stage of
-each synchronizer on a ROSC crossing. No
-ASAP7 scan flop (``SDFHx1`` to ``SDFHx4``) has an asynchronous reset, so every
-scanned register uses a synchronous reset. There are 32 chains of about 380
-flops, which is about 12,160 scan flops. Chains 0 to 15 lie in the channel 0 arm
-and chains 16 to 31 in the channel 1 arm, and each is stitched in placement
-order.
+synchronizers, the first stage of every synchronizer and the self-refresh clear
+flops (section 8). No ASAP7 scan flop (``SDFHx1`` to ``SDFHx4``) has an
+asynchronous reset, so every scanned register uses a synchronous reset. The plan
+took 32 chains of about 380 flops (12,160 scan flops).
+
+As built there are 32 chains stitched in placement order, 16 in each arm, with
+chains 0 to 15 in the channel 0 arm and 16 to 31 in the channel 1 arm. At D = 3
+synthesis (``make synth``) maps about 10,180 scan flops, about 318 per chain.
+The scan report of ``make scan`` on the current D = 2 database
+(``scan_chains.txt``) gives 9,660 scan flops in chains of 301 or 302. A
+``DLLx1`` lock-up latch sits at each of the 6 points where a chain passes from
+one clock tree to another.
 
 While ``test_mode`` is 1, the array command and write valid bits,
 ``chN_arr_srf_active``, ``chN_arr_srf_toggle``, ``chN_rd_valid`` and both
@@ -292,8 +322,12 @@ when it comes at least 1 CK after the end of the write data (section 6.2). For
 reads the host's write-to-read time ensures this. For PRE and PREab the host's
 write recovery time must ensure it, because the bank state does not check it.
 After a write with auto-precharge the bank is BUSY for TWRAP, and the next ACT
-reaches the core dies after the last write slot when TWRAP is at least WL + 5.
-The reset values leave 31, 21 and 9 CK over that bound at sets 0, 1 and 2.
+reaches the core dies after the last write slot when TWRAP is at least
+WL + 12, the last slot edge of a WR32 (section 6.2). The interface
+specification therefore asks for TWRAP of at least WL + 12, and for TRP,
+TRFCPB, TRDAP and TWRAP of at least 8, which outlasts the 7-CK command path.
+The reset values of TWRAP (48, 36 and 20) leave 24, 14 and 2 CK over
+WL + 12 (24, 22 and 18) at sets 0, 1 and 2.
 
 6. Write path
 =============
@@ -306,7 +340,9 @@ after ``e + WL + 2`` and one DCLK later for the second word of a WR32. The token
 carries the core die, bank, column, length and auto-precharge. A word is taken
 into W0 only at an edge at which a token is due. W1 corrects each 128-bit lane,
 masks a lane with a double error, and merges the byte masks on the next DCLK
-edge.
+edge. A token whose word is missing still sends its write slot, with every
+byte masked and with its auto-precharge bit, so that the core die closes the
+bank as the bank state expects.
 
 From W1 a word takes the bypass when no older word waits. A word loaded into W1
 on a DCLK edge that is not an ACLK edge goes straight to write slot 1 at the next
@@ -327,10 +363,13 @@ register captures.
 
 In a legal command stream every word finds its slot free, because two write
 slots per ACLK match the one word per DCLK that the port can take, so the bypass
-is the normal path. The buffer holds the words that cannot leave. During a reset
-of the ACLK domain alone, every write already taken completes into the buffer
-and leaves in order once the reset ends, and words that arrive behind them queue
-until the buffer has drained.
+is the normal path. Words wait in the buffer only while an older word waits or
+while the ACLK domain is in reset. During a reset of the ACLK domain alone,
+every write already taken completes into the buffer and leaves in order once
+the reset ends, and words that arrive behind them queue until the buffer has
+drained. While such kept words wait, ACT, PRE, REF, WR16 and WR32 are refused,
+so that no row command overtakes them. Only a CK or DCLK reset can cut a WR32
+between its two words.
 
 6.2 Slot edge
 -------------
@@ -413,8 +452,9 @@ at most RL - 10 CK and one arrives every 2 CK.
 
 A read at ``e`` lands in the command word loaded at ``A = e + 7 - p``. The core
 dies return the halves of one command word in command order, two per ACLK period,
-no later than ``A + 4 Nacc``, where Nacc is the core dies' access time of 18 ns in
-ACLK periods, rounded up. A half in slot 0 at ``T`` is ready at ``T + 6`` and a
+no later than ``A + 4 Nacc``. Nacc counts from the loading of the word, so it
+covers the slot offset of up to 3 CK and the core dies' access time of 15 ns from
+the slot time, in ACLK periods rounded up. A half in slot 0 at ``T`` is ready at ``T + 6`` and a
 half in slot 1 at ``T + 8`` (section 7.1). A RD16's word, and a RD32's first word,
 must be ready by ``e + RL``, and a RD32's second word 2 CK later.
 
@@ -447,11 +487,12 @@ set by a read in command slot 0 whose half returns in data slot 0. The
 following table gives it for each frequency-set point.
 
 =====  ==========  =========  ===========  ==================  ====  =========  ========
-Set    Data rate   CK period  ACLK period  18 ns in ACLK       Nacc  Least RL   In ns
+Set    Data rate   CK period  ACLK period  15 ns + 3 CK        Nacc  Least RL   In ns
+                                           in ACLK
 =====  ==========  =========  ===========  ==================  ====  =========  ========
-0      8,533 Mbps  0.938 ns   3.752 ns     4.80                5     33 CK      31.0 ns
-1      6,400 Mbps  1.250 ns   5.000 ns     3.60                4     29 CK      36.3 ns
-2      3,200 Mbps  2.500 ns   10.000 ns    1.80                2     21 CK      52.5 ns
+0      8,533 Mbps  0.938 ns   3.752 ns     4.75                5     33 CK      31.0 ns
+1      6,400 Mbps  1.250 ns   5.000 ns     3.75                4     29 CK      36.3 ns
+2      3,200 Mbps  2.500 ns   10.000 ns    2.25                3     25 CK      62.5 ns
 =====  ==========  =========  ===========  ==================  ====  =========  ========
 
 The reset values of RL are these least values. A lower RL leaves the slot 0
@@ -466,16 +507,19 @@ The timer then issues a refresh every SRFINT + 1 ROSC periods by changing
 ``chN_arr_srf_toggle``. With the reset value of SRFINT that is 64 periods, from
 2.46 us at 26 MHz to 3.20 us at 20 MHz.
 
-The asynchronous clear of the active level is the inverse of that CK state
-register, held from SRX until the next SRE. A one-CK pulse would not do, because
-the synchronized SRE level stays high for two ROSC periods after the exit and
-would set the active level again. At SRE the clear is released while the
-synchronized level is still 0, so its release never meets a changing input. The
-active level falls within 2 CK and the clear path after the C0 of SRX. The toggle
-is never cleared, so an exit never changes it. The active-level flop has an
-asynchronous clear and stays out of the scan chains. Its recovery and removal
-checks against ``rosc`` are excepted in the constraints, because the clear is
-released only while the flop and its input are both 0.
+SRX and the CK reset clear the active flop and both synchronizer stages
+asynchronously. The clear is the inverse of that CK state register, gated by
+the CK reset, and is held from SRX until the next SRE. A one-CK pulse would not
+do, because an SRE still in the synchronizer would set the active level again
+after the exit. At SRE the clear is released while the second stage and the
+active flop hold 0 with 0 at their inputs, so only the first stage can meet a
+changing input. The active level falls within 2 CK and the clear path after the
+C0 of SRX. The ROSC reset clears the second stage and the active flop but not
+the first stage, so after ``rosc_rst_n`` is released during self-refresh the
+level returns through the synchronizer two ROSC edges after the internal reset
+ends. The toggle is never cleared, so an exit never changes it. The three clear
+flops stay out of the scan chains. The clear crosses from ``ck`` into ``rosc``
+with a bound of one CK period and no removal check in the constraints.
 
 9. Memories
 ===========
@@ -514,8 +558,12 @@ The macros take 18 x 8.36 x 28 = 4,213 um2. The 12,160 scan flops take
 4,432 um2 at 0.365 um2 each (``SDFHx1``), and the other 39,840 cells are taken
 at a mean of 0.085 um2, or 3,386 um2. The L then needs
 3 S\ :sup:`2` x 0.53 = 12,032 um2, which gives S = 87.0 um, a die of 174 by
-174 um and an L of 22,707 um2. The first synthesis replaces the assumed mean and
-fixes S.
+174 um and an L of 22,707 um2.
+
+As built, S is 86.4 um and the die 172.8 um square. S is set by channel 0's row
+of five macros in pin-facing pairs (section 10.3) plus the row margins, not by
+utilization. The utilization on the L is then about 49.5% at D = 3, below the
+planned start of 53%.
 
 10.2 Arms and bands
 -------------------
@@ -550,10 +598,10 @@ Channel  Arrangement                        Along the array edge                
          MY R0 MY                                                                = 53.1 um
 =======  =================================  ===================================  ==================
 
-Channel 0's two rows take 56 um of its 87-um arm and leave about 31 um for the
-PHY and slot bands. Channel 1's columns stand across its arm and leave about
-34 um. The arms thus have floorplans of their own, and S and the band depths are
-derived again from the first synthesis and checked at placement.
+Channel 0's two rows take 56 um of its 86.4-um arm and leave about 30 um for
+the PHY and slot bands. Channel 1's columns stand across its arm and leave about
+33 um. The arms thus have floorplans of their own, and the band depths are
+checked at placement.
 
 10.4 Pins
 ---------
@@ -583,12 +631,14 @@ Array side                                                                      
 ==================  ==========================================================  ======
 
 The shared ports add 73 pins, for 3,731 in the block. Each D above or below 2
-adds or removes one PHY pin per channel.
+adds or removes one PHY pin per channel, so the block has 3,733 pins at D = 3.
 
 Pins use one track in three on their layers. The technology LEF routes M4 and M6
 horizontally and M5 and M7 vertically, at pitches of 48 nm (M4, M5) and 64 nm
 (M6, M7), so the horizontal edges take M5 and M7 and the vertical edges M4 and
-M6. The pin plan per edge is given in the following table.
+M6. The pin plan per edge is given in the following table, with the edge
+lengths of the planned S of 87 um. The built S of 86.4 um shortens every edge by
+less than 1%.
 
 ====================  ======  ==================================  =======  ==============================  =====
 Edge                  Length  Pins                                Layers   Tracks at one in three          Use
@@ -614,7 +664,7 @@ notch, and the pin script finds the ports by name.
 
 The insertion delay targets are 350 ps for CK and 420 ps for DCLK and ACLK at
 SS, to match the clock arrival at the PHY and the TSV drivers. The trees of a
-174-um die are shorter than that, so each root carries a delay chain sized after
+172.8-um die are shorter than that, so each root carries a delay chain sized after
 clock tree synthesis. The trees are given in the following table.
 
 ===================  ===========================  =========  ======  ======================================
@@ -688,7 +738,7 @@ budget.
 -------------------
 
 The self-checking testbench is written from the interface specification and this
-document, not from the RTL, by an author other than the RTL's. It checks every port against the
+document, not from the RTL. It checks every port against the
 reference model. Every run asserts on every read that its command reaches the
 array 7 CK after its C0 and that its data leaves within 6 DCLK of R0, not
 counting the wait that RL asks for. The runs are given in the following table.

@@ -93,7 +93,7 @@ the following table.
 Item                       Value
 =========================  =================================================
 Banks                      2, both open at the start
-WL, RL, Nacc               12, 33, 5 CK (set 0)
+WL, RL, Nacc               12 CK, 33 CK, 5 ACLK (set 0)
 TRCD, TRP                  2, 2 CK (counted from C2)
 Least write-to-read time   4 CK (set 2, the least in CK of the three sets)
 Host commands per run      3
@@ -195,9 +195,11 @@ No.   Counterexample                         Decision                           
 6     RD32 at ``e``, PDE at ``e + 5``: the   the host waits until RL + 13 CK     model_ck_stop_after_read.cmd
       host may stop CK at ``e + 45``,        after the C0 of the last read
       before the divider parks               (RL + 12 fails)
-7     no rule bounds a same-bank RD or PRE   a RD or PRE whose C0 is less than   model_write_read_least_gap.cmd,
-      after a WR, and the PRE reaches the    WL + BL/n + 1 CK after the C0 of a  model_write_precharge_gap.cmd
-      core die ahead of the write            WR to its bank is illegal
+7     no rule bounds a same-bank RD or PRE   a RD sees the new data from C0 at   model_write_read_least_gap.cmd,
+      after a WR, and the PRE reaches the    least WL + BL/n + 1 CK after the    model_write_precharge_gap.cmd
+      core die ahead of the write            C0 of a WR to its bank, and the
+                                             host times a PRE by its write
+                                             recovery
 ====  =====================================  ==================================  ======================================
 
 Building the models also settled the following readings, which the models
@@ -210,13 +212,14 @@ depend on.
   held in the ACLK command register through a DCLK reset still reach the core
   dies, and their data is discarded.
 * A WR32 whose words leave in two ACLK periods can lose its second word alone
-  to an ACLK or DCLK reset between them. The data of both columns is then
+  to a CK or DCLK reset between them. The data of both columns is then
   unknown to the host.
 * A command word with three read halves cannot return them all at its
   deadline, two per ACLK period, so the core die returns the first one a
   period early.
-* The write buffer stays empty. Every DCLK edge maps to its own write slot and
-  a channel takes at most one write word per DCLK edge, so no word ever waits.
+* Without an ACLK reset the write buffer stays empty. Every DCLK edge maps to
+  its own write slot and a channel takes at most one write word per DCLK edge,
+  so no word waits unless the ACLK domain is in reset.
 
 5. Limits of the models
 =======================

@@ -10,9 +10,10 @@ router's violation count and area the standard-cell area.
 
 The runs are listed in the following table.
 
-====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========
-Run   Record                              Stage       WNS ck / dclk / aclk   TNS    Hold   Overflow  DRC    Area (um2)
-====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========
-1     ``001_first_placement.rst``         placement   +6.7 / +256.6 / +501.7 0      n/a    n/a       n/a    6,005
-                                                      (ideal)
-====  ==================================  ==========  =====================  =====  =====  ========  =====  ===========
+===  =================================  ============  ==============  ========  =========  ========  ===  ==========
+Run  Record                             Stage         WNS (ps)        TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  =================================  ============  ==============  ========  =========  ========  ===  ==========
+1    ``001_first_placement.rst``        placement     +6.7 ck, ideal  0         n/a        n/a       n/a  6,005
+2    ``002_clock_trees_and_route.rst``  global route  -2.7            -5        n/a        0         n/a  n/a
+3    ``003_placement_three_dies.rst``   global route  -2.9            n/a       -124.0     0         n/a  6,581
+===  =================================  ============  ==============  ========  =========  ========  ===  ==========

@@ -20,7 +20,7 @@ STAMPS   := $(OUT_DIR)/stamps
 
 .PHONY: cts global_route route fill final gds handoff signoff sources clock_report check_final layout_figure
 .PHONY: bench fourstate model all synth floorplan pdn global_place place ci check_floorplan early figure clean FORCE
-.PHONY: scan scan_sim
+.PHONY: scan scan_sim scan_sim_final check_vt
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,7 +64,7 @@ $(STAMPS)/fill: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/fill.tcl
 
 $(STAMPS)/eco: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/eco.tcl constraints/func.sdc
+	@$(STAMP) $@ flow/common.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc
 
 $(STAMPS)/gds: FORCE
 	@$(STAMP) $@ flow/gds.py
@@ -125,14 +125,21 @@ $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 	$(OPENROAD) flow/fill.tcl > $(OUT_DIR)/logs/6_3_fill.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_3_fill.log; exit 1)
 
 # The ECO rounds on the routed block: setup at both corners, then hold at
-# each alone. The last writes the final database, DEF, netlist and SPEF.
+# each alone, each on the SPEF of its input. The last writes the final
+# database, DEF and netlist, and its SPEF follows.
+EXTRACT = EXTRACT_IN=$(1) $(OPENROAD) flow/extract.tcl > $(OUT_DIR)/logs/$(1)_extract.log 2>&1 || \
+  (tail -20 $(OUT_DIR)/logs/$(1)_extract.log; exit 1)
 ECO = ECO_CORNERS="$(1)" ECO_CHECK=$(2) ECO_IN=$(3) ECO_OUT=$(4) \
   $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
+	$(call EXTRACT,6_3_fill)
 	$(call ECO,slow fast,setup,6_3_fill,6_4_eco_setup)
+	$(call EXTRACT,6_4_eco_setup)
 	$(call ECO,fast,hold,6_4_eco_setup,6_5_eco_hold_fast)
+	$(call EXTRACT,6_5_eco_hold_fast)
 	$(call ECO,slow,hold,6_5_eco_hold_fast,6_final)
+	$(call EXTRACT,6_final)
 
 $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(STAMPS)/gds
 	$(PIN) klayout -zz -rd def_file=$(OUT_DIR)/6_final.def -rd gds_file=$@ -r flow/gds.py \
@@ -193,10 +200,12 @@ scan_sim: $(SCAN_NETLIST)
 	scripts/scan_sim.sh $(SCAN_NETLIST) $(OUT_DIR)/scan_chains.tsv $(OUT_DIR)/scan_sim
 
 # OpenROAD's save_image fails without a display, so both pictures are drawn
-# by KLayout from a DEF or the GDS.
+# by KLayout from a GDS. The placement picture shows the cells' outlines.
 figure: $(OUT_DIR)/4_place.odb
 	$(OPENROAD) scripts/placement_figure.tcl > $(OUT_DIR)/logs/figure.log 2>&1
-	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/4_place.def -rd png_file=doc/figures/placement.png \
+	$(PIN) klayout -zz -rd def_file=$(OUT_DIR)/4_place.def -rd gds_file=$(OUT_DIR)/4_place.gds \
+	  -r flow/gds.py >> $(OUT_DIR)/logs/figure.log 2>&1
+	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/4_place.gds -rd png_file=doc/figures/placement.png \
 	  -rd layers=100/0,235/0 -r scripts/layout_figure.py >> $(OUT_DIR)/logs/figure.log 2>&1
 
 layout_figure: $(OUT_DIR)/6_final.gds
@@ -239,9 +248,16 @@ sources: $(OUT_DIR)/3_pdn.odb
 	SOURCES_DB=$(OUT_DIR)/3_pdn.odb SOURCES_TOML=signoff/$(TOP).sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl > $(OUT_DIR)/logs/sources.log 2>&1 || (tail -5 $(OUT_DIR)/logs/sources.log; exit 1)
 
+check_vt: $(OUT_DIR)/6_final.odb
+	CHECK_DB=$(OUT_DIR)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(OUT_DIR)/logs/check_vt.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(OUT_DIR)/logs/check_vt.log; exit $$status
+
+scan_sim_final: $(OUT_DIR)/6_final.odb
+	$(MAKE) --no-print-directory scan_sim SCAN_DB=$(OUT_DIR)/6_final.odb
+
 # The project's own checks that follow the sign-off run. Each is a make
 # target, and every one runs even when another fails.
-SIGNOFF_CHECKS := clock_report check_final
+SIGNOFF_CHECKS := clock_report check_final check_vt scan_sim_final fourstate
 
 signoff: $(OUT_DIR)/6_final.gds sources
 	@status=0; \

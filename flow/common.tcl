@@ -20,17 +20,18 @@ if {![info exists ::skip_views]} {
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_64x64.lef
 }
-# From clock tree synthesis on, a stage sets ::corners to time SS and FF
-# together. The SRAM has one typical view, which serves both.
+# From clock tree synthesis on, a stage sets ::corners to slow, fast or both.
+# The SRAM has one typical view, which serves both.
 if {[info exists ::corners]} {
   define_corners {*}$::corners
-  foreach lib [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_SS_*.lib]] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*.lib*]] {
-    read_liberty -corner fast $lib
-  }
   foreach corner $::corners {
+    switch $corner {
+      slow { set libs [glob $::env(LIB_DIR)/asap7sc7p5t_*_SS_*.lib] }
+      fast { set libs [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*.lib*] }
+    }
+    foreach lib [lsort $libs] {
+      read_liberty -corner $corner $lib
+    }
     read_liberty -corner $corner $::env(MACRO_LIB)
   }
 } else {

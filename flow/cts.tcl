@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl    clock trees, root delay chains and post-tree repair
+# cts.tcl    clock trees, leaf balance and root delay chains
 # ==============================================================================
 
 set corners {slow fast}
@@ -61,6 +61,19 @@ foreach mux [list $dclk_mux $aclk_mux] {
   lappend divider_flops [$driver getInst]
 }
 puts "cts: divider flops [lmap flop $divider_flops {$flop getName}]"
+
+# Cells between a divider flop and its multiplexer are clock cells, which
+# synthesis left at the smallest size.
+foreach mux [list $dclk_mux $aclk_mux] {
+  set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+  while {[[$driver getInst] findITerm CLK] eq "NULL"} {
+    set inst [$driver getInst]
+    if {[string match INVx1_* [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] INVx4_ASAP7_75t_L
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Crossing registers
@@ -273,6 +286,13 @@ proc centre {iterms} {
   return [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
 }
 
+# The test multiplexer is an AO22x2, too weak for the long wires to both
+# arms, so one strong buffer beside it drives them.
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$dclk_root getName]] \
+  -load_pins [sta_pins $sram_pins] -location [centre [list [$dclk_mux findITerm Y]]] \
+  -buffer_name dclk_sram_root -net_name dclk_sram
+set sram_root [[[[lindex $sram_pins 0] getNet] getFirstOutput] getInst]
+
 set sram_roots {}
 foreach channel {ch0 ch1} {
   set arm {}
@@ -281,7 +301,7 @@ foreach channel {ch0 ch1} {
       lappend arm $iterm
     }
   }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$dclk_root getName]] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[output_net $sram_root] getName]] \
     -load_pins [sta_pins $arm] -location [centre $arm] \
     -buffer_name dclk_sram_$channel -net_name dclk_sram_$channel
   lappend sram_roots [[[lindex $arm 0] getNet] getFirstOutput]
@@ -295,7 +315,6 @@ foreach channel {ch0 ch1} {
       -buffer_name dclk_sram_leaf -net_name dclk_sram_leaf
   }
 }
-set sram_roots [lmap iterm $sram_roots {$iterm getInst}]
 
 # ------------------------------------------------------------------------------
 # Root delay chains
@@ -350,17 +369,21 @@ proc lengthen {root keep pins target name} {
 }
 
 # Leaf buffers that arrive early get delay stages at their input, so that
-# every leaf of a group lies within 20 ps of the group's latest one, give or
-# take half a stage. The root chains below then set the group's mean.
+# every leaf of a group lies within 20 ps and one stage of the group's latest
+# one. Stages are rounded down, because an overshoot raises the whole group.
+# The root chains below then set the group's mean.
 proc balance {pins name} {
   set floor ""
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set leaves {}
+    set members {}
     foreach pin $pins {
       set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] [$path arrival]
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      dict lappend leaves $driver [$path arrival]
+      dict lappend members $driver $pin
     }
     set means {}
     dict for {driver times} $leaves {
@@ -372,22 +395,41 @@ proc balance {pins name} {
     }
     set added 0
     dict for {driver mean} $means {
+      set stages [expr {int(($floor - $mean) / 26.0)}]
+      if {$stages <= 0} {
+        continue
+      }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set input [$inst findITerm A]
-      } elseif {[string match ICG* $master]} {
-        set input [$inst findITerm CLK]
+
+      # Registers on a branch net, beside further buffers, get stages of
+      # their own, since a stage ahead of the branch would delay all below.
+      set branch 0
+      foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set branch 1
+        }
+      }
+      if {$branch} {
+        set loads [dict get $members $driver]
+        set anchor [[sta::sta_to_db_pin [lindex $loads 0]] getInst]
+      } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+        set input [expr {[string match BUF* $master] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        set loads [get_pins [$inst getName]/[[$input getMTerm] getName]]
+        set anchor $inst
       } else {
         continue
       }
-      set stages [expr {int(round(($floor - $mean) / 26.0))}]
+
       for {set k 0} {$k < $stages} {incr k} {
-        lassign [$input getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
-          -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
-          -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
           -buffer_name ${name}_balance -net_name ${name}_balance
+        # A buffer for a single load is left at the driver, where it would
+        # drive the long wire itself, so it is moved next to its load.
+        set stage [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+        $stage setLocation {*}[$anchor getLocation]
+        $stage setPlacementStatus PLACED
         incr added
       }
     }
@@ -422,74 +464,22 @@ balance $dclk_pins dclk
 balance $sram_clock_pins dclk_sram
 balance $aclk_pins aclk
 
-lengthen $ck_root [concat $cross_root $divider_flops] $ck_pins 350 ck
-lengthen $dclk_root $sram_roots $dclk_pins 420 dclk
-lengthen [output_net $aclk_mux] {} $aclk_pins 420 aclk
-
-lengthen [output_net $cross_root] {} $cross_pins 385 ck_cross
-# The SRAMs need 50 ps of hold on every input, so their branch arrives 40 ps
-# before the DCLK registers, which meets most of that without hold buffers.
-# Their inputs have most of a DCLK period of setup to give.
-set others {}
-foreach iterm [$dclk_root getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $sram_roots [$iterm getInst]] < 0} {
-    lappend others [$iterm getInst]
-  }
+# A chain can only add delay. Where a tree is already later than its target,
+# the trees that exchange data with it follow it instead: DCLK and ACLK meet
+# each other, and the crossing branch sits midway between CK and them.
+set ck_mean   [lengthen $ck_root [concat $cross_root $divider_flops] $ck_pins 350 ck]
+set dclk_mean [lengthen $dclk_root [list $sram_root] $dclk_pins 420 dclk]
+set aclk_mean [lengthen [output_net $aclk_mux] {} $aclk_pins [expr {max(420.0, $dclk_mean)}] aclk]
+if {$aclk_mean > $dclk_mean + 15.0} {
+  set dclk_mean [lengthen $dclk_root [list $sram_root] $dclk_pins $aclk_mean dclk]
 }
-lengthen $dclk_root $others $sram_clock_pins 380 dclk_sram
+set cross_target [expr {max(385.0, ($ck_mean + ($dclk_mean + $aclk_mean) / 2.0) / 2.0)}]
+lengthen [output_net $cross_root] {} $cross_pins $cross_target ck_cross
+
+# The SRAMs need 50 ps of hold on every input, so their branch is aimed 40 ps
+# before the DCLK registers, which would meet most of that without hold
+# buffers. Their inputs have most of a DCLK period of setup to give. A chain
+# only adds delay, so a branch already later stays as it is.
+lengthen [output_net $sram_root] {} $sram_clock_pins [expr {$dclk_mean - 40.0}] dclk_sram
 
 write_db $out_dir/5_1_cts_tree.odb
-
-# ------------------------------------------------------------------------------
-# Timing repair with the trees as built
-# ------------------------------------------------------------------------------
-
-# Port budgets count from the mean register arrival, so the SDC is read again
-# now that the trees exist.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-detailed_placement
-check_placement -verbose
-
-write_db $out_dir/5_cts.odb
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-set report $out_dir/reports/5_cts_timing.rpt
-set handle [open $report w]
-puts $handle "Timing after the clock trees, SS and FF, placement parasitics"
-close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-foreach clock {ck dclk aclk rosc} {
-  report_checks -path_delay max -path_group $clock -group_path_count 3 \
-    -fields {fanout slew capacitance} -digits 1 >> $report
-}
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_clock_skew >> $report
-report_clock_latency >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  incr cells
-  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-}
-set handle [open $report a]
-puts $handle [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $handle

@@ -2,10 +2,14 @@
 # eco.tcl    incremental timing repair on the routed block
 # ==============================================================================
 
-set corners {slow fast}
+# ECO_CORNERS names the corners loaded together and ECO_CHECK what is
+# repaired. Hold is repaired one corner a session, because with both loaded
+# the divided clocks take the slow corner's latency up to the divider at the
+# fast corner too.
+set corners $::env(ECO_CORNERS)
 source flow/common.tcl
 
-read_db $out_dir/6_3_fill.odb
+read_db $out_dir/$::env(ECO_IN).odb
 load_timing_setup
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -19,27 +23,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so both corners read one SPEF.
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+# The SPEF comes from flow/extract.tcl on the same database.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/$::env(ECO_IN).spef
 }
-
-set spef $out_dir/6_eco.spef
-extract $spef
 
 proc misses {} {
   set setup [sta::worst_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
   set caps  [sta::max_capacitance_violation_count]
-  puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-    [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slews $caps]
-  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+  puts [format "eco: at %s worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    $::corners [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slews $caps]
+  if {$::env(ECO_CHECK) eq "hold"} {
+    return [expr {$hold < 0}]
+  }
+  return [expr {$setup < 0 || $slews > 0 || $caps > 0}]
 }
 
 # ------------------------------------------------------------------------------
@@ -60,9 +59,12 @@ if {[misses]} {
   }
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  if {$::env(ECO_CHECK) eq "hold"} {
+    repair_timing -hold -hold_margin 3
+  } else {
+    repair_design
+    repair_timing -setup -repair_tns 100
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
@@ -100,28 +102,25 @@ if {[misses]} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
 
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $out_dir/reports/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/reports/$::env(ECO_OUT)_drc.rpt -verbose 1
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement -verbose
-
-  extract $spef
-  misses
 }
 
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/6_final.v
+set final $out_dir/$::env(ECO_OUT)
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-set report $out_dir/reports/6_final_timing.rpt
+set report $out_dir/reports/$::env(ECO_OUT)_timing.rpt
 set handle [open $report w]
-puts $handle "Final timing, SS and FF, extracted parasitics"
+puts $handle "Timing after the $::env(ECO_CHECK) ECO at $corners, extracted parasitics"
 close $handle
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report

@@ -7,6 +7,7 @@ source flow/common.tcl
 
 read_db $out_dir/5_cts.odb
 load_timing_setup
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -37,9 +38,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Hold was repaired one corner at a time after the trees, and the final ECO
+# repairs it again on extracted parasitics, so only setup is repaired here.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 
 global_route -start_incremental
 detailed_placement

@@ -35,6 +35,7 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.load_layout(layout_file, options, "", False)
 view.max_hier()
 view.add_missing_layers()
@@ -42,6 +43,8 @@ if "layers" in globals():
     shown = set(layers.split(","))
     for entry in view.each_layer():
         entry.visible = f"{entry.source_layer}/{entry.source_datatype}" in shown
+        entry.dither_pattern = 1
+        entry.frame_color = 0x4060a0
 view.zoom_fit()
 view.save_image(png_file, 800, 800)
 print(f"layout_figure: wrote {png_file}")

@@ -197,7 +197,7 @@ module odell_dsq_tb;
   int    latency_samples;
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ---------------------------------------------------------------------------
 
   function automatic int urand(int range);

@@ -118,3 +118,35 @@ proc require_clean_setup {} {
   }
   puts "check_setup: clean"
 }
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+proc write_timing_report {report title} {
+  set handle [open $report w]
+  puts $handle $title
+  close $handle
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_tns >> $report
+  foreach clock {ck dclk aclk rosc} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 \
+      -fields {fanout slew capacitance} -digits 1 >> $report
+    report_checks -path_delay min -path_group $clock -group_path_count 3 -digits 1 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  set handle [open $report a]
+  puts $handle [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  close $handle
+}

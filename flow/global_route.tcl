@@ -74,17 +74,5 @@ write_db $out_dir/6_1_grt.odb
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-set report $out_dir/reports/6_1_grt_timing.rpt
-set handle [open $report w]
-puts $handle "Timing after global routing, SS and FF, global-route parasitics"
-close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-foreach clock {ck dclk aclk rosc} {
-  report_checks -path_delay max -path_group $clock -group_path_count 3 \
-    -fields {fanout slew capacitance} -digits 1 >> $report
-  report_checks -path_delay min -path_group $clock -group_path_count 3 -digits 1 >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+write_timing_report $out_dir/reports/6_1_grt_timing.rpt \
+  "Timing after global routing, SS and FF, global-route parasitics"

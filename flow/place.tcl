@@ -33,29 +33,5 @@ write_db $out_dir/4_place.odb
 
 # Clocks are ideal at this stage, with the SDC's uncertainty and derates.
 estimate_parasitics -placement
-set report $out_dir/reports/4_place_timing.rpt
-set handle [open $report w]
-puts $handle "Placed timing at SS, ideal clocks, SDC uncertainty and derates"
-close $handle
-report_worst_slack -max >> $report
-report_tns >> $report
-foreach clock {ck dclk aclk rosc} {
-  report_checks -path_delay max -path_group $clock -group_path_count 3 \
-    -fields {fanout slew capacitance} -digits 1 >> $report
-}
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-
-# SLVT share of all cells, whose limit is 32%
-set slvt 0
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  incr cells
-  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-}
-set handle [open $report a]
-puts $handle [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $handle
+write_timing_report $out_dir/reports/4_place_timing.rpt \
+  "Placed timing at SS, ideal clocks, SDC uncertainty and derates"

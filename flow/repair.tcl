@@ -43,28 +43,5 @@ write_db $out_dir/$::env(REPAIR_OUT).odb
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report $out_dir/reports/$::env(REPAIR_OUT)_timing.rpt
-set handle [open $report w]
-puts $handle "Timing after $::env(REPAIR_CHECK) repair at $corners, placement parasitics"
-close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-foreach clock {ck dclk aclk rosc} {
-  report_checks -path_delay max -path_group $clock -group_path_count 2 -digits 1 >> $report
-  report_checks -path_delay min -path_group $clock -group_path_count 2 -digits 1 >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-
-set slvt 0
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  incr cells
-  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-    incr slvt
-  }
-}
-set handle [open $report a]
-puts $handle [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $handle
+write_timing_report $out_dir/reports/$::env(REPAIR_OUT)_timing.rpt \
+  "Timing after $::env(REPAIR_CHECK) repair at $corners, placement parasitics"

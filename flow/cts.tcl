@@ -303,7 +303,7 @@ foreach channel {ch0 ch1} {
   }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[output_net $sram_root] getName]] \
     -load_pins [sta_pins $arm] -location [centre $arm] \
-    -buffer_name dclk_sram_$channel -net_name dclk_sram_$channel
+    -buffer_name dclk_sram_${channel}_buffer -net_name dclk_sram_$channel
   lappend sram_roots [[[lindex $arm 0] getNet] getFirstOutput]
   set macros {}
   foreach iterm $arm {
@@ -312,7 +312,7 @@ foreach channel {ch0 ch1} {
   dict for {macro pins} $macros {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $pins 0] getNet] getName]] \
       -load_pins [sta_pins $pins] -location [centre $pins] \
-      -buffer_name dclk_sram_leaf -net_name dclk_sram_leaf
+      -buffer_name dclk_sram_leaf_buffer -net_name dclk_sram_leaf
   }
 }
 
@@ -362,7 +362,7 @@ proc lengthen {root keep pins target name} {
       lassign [[$root getFirstOutput] getAvgXY] found x y
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$root getName]] -load_pins $loads \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-        -buffer_name ${name}_delay -net_name ${name}_delay
+        -buffer_name ${name}_delay_buffer -net_name ${name}_delay
       incr stage
     }
   }
@@ -424,7 +424,7 @@ proc balance {pins name} {
       for {set k 0} {$k < $stages} {incr k} {
         set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
-          -buffer_name ${name}_balance -net_name ${name}_balance
+          -buffer_name ${name}_balance_buffer -net_name ${name}_balance
         # A buffer for a single load is left at the driver, where it would
         # drive the long wire itself, so it is moved next to its load.
         set stage [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]

@@ -101,7 +101,7 @@ opt_clean -purge
 
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert

@@ -10,10 +10,11 @@ router's violation count and area the standard-cell area.
 
 The runs are listed in the following table.
 
-===  =================================  ============  ==============  ========  =========  ========  ===  ==========
-Run  Record                             Stage         WNS (ps)        TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-===  =================================  ============  ==============  ========  =========  ========  ===  ==========
-1    ``001_first_placement.rst``        placement     +6.7 ck, ideal  0         n/a        n/a       n/a  6,005
-2    ``002_clock_trees_and_route.rst``  global route  -2.7            -5        +5.0       0         n/a  12,077
-3    ``003_placement_three_dies.rst``   global route  -2.9            n/a       -124.0     0         n/a  6,581
-===  =================================  ============  ==============  ========  =========  ========  ===  ==========
+===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========
+Run  Record                                 Stage                    WNS (ps)        TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)
+===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========
+1    ``001_first_placement.rst``            placement                +6.7 ck, ideal  0         n/a        n/a       n/a     6,005
+2    ``002_clock_trees_and_route.rst``      detailed route, stopped  -2.7            -5        n/a        0         18,800  n/a
+3    ``003_placement_three_dies.rst``       global route             -2.9            n/a       -124.0     0         n/a     6,581
+4    ``004_logic_checks_global_route.rst``  logic checks             n/a             n/a       n/a        n/a       n/a     n/a
+===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========

@@ -482,4 +482,5 @@ lengthen [output_net $cross_root] {} $cross_pins $cross_target ck_cross
 # only adds delay, so a branch already later stays as it is.
 lengthen [output_net $sram_root] {} $sram_clock_pins [expr {$dclk_mean - 40.0}] dclk_sram
 
+global_connect
 write_db $out_dir/5_1_cts_tree.odb

@@ -67,6 +67,7 @@ if {$antenna_rules} {
 }
 
 check_placement -verbose
+global_connect
 write_db $out_dir/6_1_grt.odb
 
 # ------------------------------------------------------------------------------

@@ -25,6 +25,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
 write_db $out_dir/4_place.odb
 
 # ------------------------------------------------------------------------------

@@ -36,6 +36,7 @@ switch $::env(REPAIR_CHECK) {
 detailed_placement
 check_placement -verbose
 
+global_connect
 write_db $out_dir/$::env(REPAIR_OUT).odb
 
 # ------------------------------------------------------------------------------

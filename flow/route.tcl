@@ -125,4 +125,5 @@ if {$unrouted > 0} {
   error "$unrouted signal nets have no wires"
 }
 
+global_connect
 write_db $out_dir/6_2_route.odb

@@ -17,4 +17,5 @@ Run  Record                                 Stage                    WNS (ps)   
 2    ``002_clock_trees_and_route.rst``      detailed route, stopped  -2.7            -5        n/a        0         18,800  n/a
 3    ``003_placement_three_dies.rst``       global route             -2.9            n/a       -124.0     0         n/a     6,581
 4    ``004_logic_checks_global_route.rst``  logic checks             n/a             n/a       n/a        n/a       n/a     n/a
+5    ``005_detailed_route_three_dies.rst``  detailed route, stopped  n/a             n/a       n/a        0         2,788   n/a
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========

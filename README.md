@@ -15,8 +15,11 @@ The block is **not signed off**. The RTL, the testbench, the protocol models,
 the constraints and the flow through placement are complete, and CI holds them
 to the bench, coverage, mutant, four-state, floorplan and early sign-off checks.
 The first full pass reached global routing with no overflow and the clock trees
-with every crossing skew met. Detailed routing had not converged when it was
-stopped, so no GDS and no full `signoff` run exists yet. RTL freeze has not been
+with every crossing skew met. Detailed routing was converging (13,623
+violations after its first iteration, 2,788 after its second) when it was
+stopped, so no GDS and no full `signoff` run exists yet. Early logic and grid
+checks on the global-routed database found three flow faults (run 4), which
+are fixed in the scripts but not yet rebuilt. RTL freeze has not been
 declared. The open items stand in `signoff/pending`. The block is one level, so
 its own timing is also its flat timing.
 

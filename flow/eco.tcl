@@ -70,6 +70,8 @@ if {[misses]} {
 
   global_route -start_incremental
   if {$::env(ECO_CHECK) eq "hold"} {
+    # Hold is mended with the kit's hold buffers, as in the tree stage.
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
     repair_timing -hold -hold_margin 3
   } else {
     repair_design

@@ -37,6 +37,10 @@ switch $::env(REPAIR_CHECK) {
     repair_timing -setup -repair_tns 100
   }
   hold {
+    # The kit's hold buffers (HBnxp67) give about three buffers' delay in one
+    # cell. With them, run 10's trees took 4,195 hold cells in place of 9,467,
+    # and setup at global route at SS improved from -43.8 to -24.4 ps.
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
     repair_timing -hold -hold_margin 5 -max_buffer_percent 30
   }
 }

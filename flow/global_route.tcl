@@ -26,8 +26,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # cells' pins. With a quarter of each layer held back, the bands along the
 # array and PHY pins overflowed in runs 7 to 9 through hundreds of extra
 # iterations; with a tenth the same placement routed with no overflow at
-# 33% of the tracks (M3 51%).
-set_global_routing_layer_adjustment M2-M7 0.10
+# 33% of the tracks (M3 51%). Run 10's detailed route with a tenth on every
+# layer still held 2,049 violations after five iterations, most on M2 and
+# M3, so those two hold back more and the upper layers take the difference:
+# on the trees with hold buffers (HBnxp67) M2 demand fell by 22% and M3 by
+# 9%, for 1.9% more wire and no overflow.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 set congestion $out_dir/reports/6_1_congestion.rpt
 
 global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose

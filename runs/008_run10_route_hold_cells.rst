@@ -148,9 +148,28 @@ router converge is not known until a detailed route runs.
 6. Run 12
 =========
 
-Run 12 rebuilds the block from the RTL to global routing at commit 6f83b5e,
-at the flow's 8 threads, into the build folder. Its figures are in
-section 7.
+Run 12 rebuilt the block from the RTL to global routing at commit 6f83b5e,
+at the flow's 8 threads, in about 45 minutes. Its tree stage repeated run
+11's hold rounds cell for cell (3,588, 598 and 9 hold cells), so that stage
+is reproducible across the two thread counts. Its figures at global route,
+SS loaded alone, are given in the following table.
+
+=====================================  ==================================
+Item                                   Run 12
+=====================================  ==================================
+global route overflow                  0, runtime 3 min 28 s
+setup, SS                              -33.4 ps, TNS -172 ps
+worst setup path                       read queue head to a read entry's
+                                       clock-gate enable (CK)
+hold, SS                               -15.4 ps
+design area, macros included           14,011 um2 (46%)
+bins above 70%, highest bin            14, 82.9%
+=====================================  ==================================
+
+Against run 11, the layer adjustments cost 9 ps of worst setup slack and
+gave back 340 ps of TNS. The clock gates still clock well before the
+registers that launch their enables, which is the setup miss that remains
+(the ``clock_insertion`` row of ``signoff/pending``).
 
 7. Not run
 ==========

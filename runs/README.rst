@@ -31,5 +31,35 @@ Run  Record                                 Stage                    WNS (ps)   
 9    ``007_open_row_to_global_route.rst``   global route             -168.0 (SS+FF)  -98,110   -180.7     0         n/a     10,086      9,588
 10   ``008_run10_route_hold_cells.rst``     detailed route, stopped  -43.8           -7,181    -25.7 FF   0         2,049   10,069      9,467
 11   ``008_run10_route_hold_cells.rst``     global route             -24.4           -512      -22.4      0         n/a     9,796       4,195
-12   ``008_run10_route_hold_cells.rst``     global route             RUN12           RUN12     RUN12      RUN12     n/a     RUN12       RUN12
+12   ``008_run10_route_hold_cells.rst``     global route             -33.4           -172      -15.4      0         n/a     9,798       4,195
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
+
+Violation classes
+=================
+
+The following table gives each class of violation that the closure work
+addresses, from the last full sign-off run (run 6, old RTL, no ECO) to the
+latest runs of the current design, which have not passed detailed routing.
+Run 10's figures are at global route with one corner loaded, run 12's at
+global route at SS and, for the clocks, ``make clock_report`` on its
+global-routed database with clock wires estimated on M5. "Not measured"
+marks a class that needs a routed block.
+
+==================================  ===========================  ===========================  ===========================
+Class                               Run 6, sign-off              Run 10                       Run 12
+==================================  ===========================  ===========================  ===========================
+setup, SS, ``func``                 +5.8 ps                      -43.8 ps, TNS -7,181 ps      -33.4 ps, TNS -172 ps
+hold, FF, ``func``                  -25.3 ps                     -25.7 ps, 622 endpoints      not measured
+hold, ``shift``                     -84.2 ps at SS (scan_in)     -25.7 ps at FF, 319          not measured
+removal, ``shift``, ``aclk_rst_n``  -116.5 ps                    met at global route          not measured
+hold cells after the trees          8,316                        9,467                        4,195
+slew over the limit                 141 pins (tie nets)          not measured                 not measured
+ports without a buffer              42                           0 (679 port buffers)         0 (679 port buffers)
+rail shorts to macros               5                            not measured                 not measured
+detailed-route violations           0                            2,049, stopped               not routed
+CK insertion, SS                    381.7 ps                     423.4 ps (run 9 trees)       413.2 ps
+CK spread, SS                       50.2 ps                      not measured                 102.8 ps
+DCLK spread, SS                     76.4 ps                      not measured                 82.2 ps
+worst crossing skew, SS             92.4 ps (DCLK branches)      not measured                 57.1 ps (CK to DCLK)
+gate, power and IR runs             failed (zero-delay race)     race removed in the design   not run
+==================================  ===========================  ===========================  ===========================

@@ -27,8 +27,9 @@ the top edge, where strings of hold buffers, the row-table registers and
 clock nets filled the rows. The flow now mends hold with the kit's hold
 buffers, which on run 10's trees took the hold cells from 9,467 to 4,195
 and setup at global route from -43.8 to -24.4 ps (run 11), and holds back
-more of M2 and M3 in global routing. Neither fix has been routed in detail
-yet (`runs/008_run10_route_hold_cells.rst`). No `signoff` run of the current
+more of M2 and M3 in global routing. Run 12 rebuilt the block with both to
+global routing (no overflow, setup -33.4 ps at SS), but neither fix has been
+routed in detail yet (`runs/008_run10_route_hold_cells.rst`). No `signoff` run of the current
 design exists; the last full sign-off run is run 6, whose figures are in
 `runs/006_full_pass.rst` and `runs/signoff.csv`. What stands open is listed in
 `signoff/pending` with its figure and cause.
@@ -54,7 +55,7 @@ the last result and what changed since.
 | lock, design, bench, coverage, mutants | pass in CI on the current RTL | mutants 28 of 30, 20 of 20 in control |
 | early (sdc, constrained, exceptions, placement) | pass in CI on the current placement | |
 | size, structure, crossings, equiv, rtl, gatesim | run 6 on the old RTL | the `rtl` fault's cause removed; gatesim on the synthesised netlist passed in a scratch run |
-| slack | run 6: setup met, hold and removal missed with no ECO | run 11 misses setup by 24.4 ps and hold by 22.4 ps at global route, before the ECO (see `signoff/pending`) |
+| slack | run 6: setup met, hold and removal missed with no ECO | run 12 misses setup by 33.4 ps and hold by 15.4 ps at global route, before the ECO (see `signoff/pending`) |
 | clocks, electrical, routing | run 6: clock slew, 141 slew pins and 42 unbuffered ports, 5 rail shorts | divider clock buffer, tie cells per load, port buffers and rows cut beside macros are in the flow; run 10's detailed route stopped with 2,049 violations; hold buffers and layer adjustments in the flow, not yet routed |
 | power, ir | run 6 failed on the zero-delay race | the race is removed in the design; no final netlist yet |
 
@@ -72,8 +73,8 @@ RTL, and runs are the records in `runs/`.
 | Array read data to PHY port | at most 6 DCLK | 4 | bench, `workload` and `latency` |
 | Open row with every column command | every read and write slot | checked on every slot of every run | bench |
 | Divider phase over 20 switches | same phase after every restart | met on RTL | bench `divider` |
-| Setup slack with OCV, every corner | 0 or better | -24.4 ps at SS in `func` (TNS -0.51 ns); run 10 met setup at FF and in `shift` | run 11, global route (commit 67f592e) |
-| Hold slack, every corner | 0 or better | -22.4 ps at SS (repaired at placement parasitics only); run 10 gave -25.7 ps at FF | run 11, global route (commit 67f592e) |
+| Setup slack with OCV, every corner | 0 or better | -33.4 ps at SS in `func` (TNS -0.17 ns); run 10 met setup at FF and in `shift` | run 12, global route (commit 6f83b5e) |
+| Hold slack, every corner | 0 or better | -15.4 ps at SS (repaired at placement parasitics only); run 10 gave -25.7 ps at FF | run 12, global route (commit 6f83b5e) |
 | Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | CK 423.4, DCLK 519.7, ACLK 520.0 ps (placement estimate) | run 9, tree stage |
 | SLVT share | at most 32% of cells | 0.5% | run 6, `make check_vt` |
 | Starting utilization | 53% | 52.85% after placement (S = 88.56 um) | run 9, `make check_floorplan` |

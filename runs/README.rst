@@ -51,15 +51,16 @@ Class                               Run 6, sign-off              Run 10         
 setup, SS, ``func``                 +5.8 ps                      -43.8 ps, TNS -7,181 ps      -33.4 ps, TNS -172 ps
 hold, FF, ``func``                  -25.3 ps                     -25.7 ps, 622 endpoints      not measured
 hold, ``shift``                     -84.2 ps at SS (scan_in)     -25.7 ps at FF, 319          not measured
-removal, ``shift``, ``aclk_rst_n``  -116.5 ps                    met at global route          not measured
+removal, ``shift``, ``aclk_rst_n``  -116.5 ps                    not measured                 not measured
 hold cells after the trees          8,316                        9,467                        4,195
 slew over the limit                 141 pins (tie nets)          not measured                 not measured
-ports without a buffer              42                           0 (679 port buffers)         0 (679 port buffers)
+ports without a buffer              42                           679 port buffers, unjudged   679 port buffers, unjudged
 rail shorts to macros               5                            not measured                 not measured
 detailed-route violations           0                            2,049, stopped               not routed
 CK insertion, SS                    381.7 ps                     423.4 ps (run 9 trees)       413.2 ps
 CK spread, SS                       50.2 ps                      not measured                 102.8 ps
 DCLK spread, SS                     76.4 ps                      not measured                 82.2 ps
-worst crossing skew, SS             92.4 ps (DCLK branches)      not measured                 57.1 ps (CK to DCLK)
+skew across branches, SS            DCLK 92.4 ps                 not measured                 CK 107.9, DCLK 82.2 ps
+worst crossing skew, SS             not measured                 not measured                 57.1 ps (CK to DCLK)
 gate, power and IR runs             failed (zero-delay race)     race removed in the design   not run
 ==================================  ===========================  ===========================  ===========================

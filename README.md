@@ -75,7 +75,8 @@ RTL, and runs are the records in `runs/`.
 | Divider phase over 20 switches | same phase after every restart | met on RTL | bench `divider` |
 | Setup slack with OCV, every corner | 0 or better | -33.4 ps at SS in `func` (TNS -0.17 ns); run 10 met setup at FF and in `shift` | run 12, global route (commit 6f83b5e) |
 | Hold slack, every corner | 0 or better | -15.4 ps at SS (repaired at placement parasitics only); run 10 gave -25.7 ps at FF | run 12, global route (commit 6f83b5e) |
-| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | CK 423.4, DCLK 519.7, ACLK 520.0 ps (placement estimate) | run 9, tree stage |
+| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | CK 413.2, DCLK 489.3, ACLK 484.3 ps (clock wires estimated on M5) | run 12, `make clock_report` at global route (commit 6f83b5e) |
+| Crossing skew at SS | at most 80 ps | 57.1 ps worst (CK to DCLK), forwarded clocks within 54.0 ps of their mean | run 12, `make clock_report` at global route |
 | SLVT share | at most 32% of cells | 0.5% | run 6, `make check_vt` |
 | Starting utilization | 53% | 52.85% after placement (S = 88.56 um) | run 9, `make check_floorplan` |
 | Die area | at most 32,530 um2 | 31,371 um2 (177.12 um square) | run 9 floorplan |

@@ -124,6 +124,11 @@ Repair picked ``HB4xp67`` for all but two cells. The change is in
 ``flow/repair.tcl`` and in the hold rounds of ``flow/eco.tcl`` (commit
 67f592e).
 
+A detailed route of run 11's database (at the old layer adjustments, 8
+threads, beside run 12 and a CI run) ended its first iteration with 32,872
+violations against run 10's 38,414 (50 minutes, peak 22.3 GB), and was
+stopped in its second iteration when the session landed.
+
 5. Global-route layer adjustments
 =================================
 

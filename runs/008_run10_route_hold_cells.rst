@@ -51,9 +51,10 @@ The marker file of the fourth iteration (``6_2_route_drc.rpt-4.rpt``) puts
 1,846 of the 2,049 markers in one window of 22 by 23 um, x 50 to 72 um and y
 155 to 178 um. That is the band between the top of the channel 0 read-buffer
 macro RB3 (its top edge at y 160.86 um) and the top edge of the die, where the
-channel 0 array bus has its pins. 1,016 markers name a clock net, most of them
-the gated row-table subtrees (``clknet_*_u_ch0.u_bank_seq.g_open_row[N].row_clk``)
-and the CK balance buffers. The window held the following cells at global
+channel 0 array bus has its pins. 1,016 markers name a clock net: 730 a net
+of the gated row-table subtrees
+(``clknet_*_u_ch0.u_bank_seq.g_open_row[N].row_clk``), 278 one of the CK
+balance buffers' nets and 8 another. The window held the following cells at global
 route.
 
 ============================================  =====
@@ -74,7 +75,8 @@ right edge (channel 1 array bus).
 
 The hold buffers are the largest single class. After the trees, at FF in
 ``func`` and at placement parasitics, 2,471 endpoints missed hold before
-repair, as the following table gives.
+repair (3,074 within the 5-ps margin that repair works to), as the following
+table gives.
 
 =======================================  =========
 Endpoints                                Count

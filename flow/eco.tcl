@@ -114,7 +114,39 @@ if {[misses]} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
 
-  detailed_route -output_drc $out_dir/reports/$::env(ECO_OUT)_drc.rpt -verbose 1
+  # The router can stop at a pin it finds no access point for, on a net the
+  # ECO did not touch, whose old wires block the way. The nets that its
+  # message names, directly or by a pin, lose their wires too, and the route
+  # runs again, three times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out_dir/reports/$::env(ECO_OUT)_drc.rpt -verbose 1} message]} {
+      break
+    }
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    set blocked {}
+    foreach word [regsub -all {[^A-Za-z0-9_/\[\]\.\\$]+} $message " "] {
+      set word [string trimright $word .]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [string first / $word] > 0} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set blocked [$net getName] $net
+      }
+    }
+    if {$attempt >= 3 || [dict size $blocked] == 0} {
+      error "eco: detailed route failed after $attempt attempts: $message"
+    }
+    dict for {name net} $blocked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $blocked] nets named by the router routed again: [dict keys $blocked]"
+  }
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect

@@ -32,6 +32,9 @@ Run  Record                                 Stage                    WNS (ps)   
 10   ``008_run10_route_hold_cells.rst``     detailed route, stopped  -43.8           -7,181    -25.7 FF   0         2,049   10,069      9,467
 11   ``008_run10_route_hold_cells.rst``     global route             -24.4           -512      -22.4      0         n/a     9,796       4,195
 12   ``008_run10_route_hold_cells.rst``     global route             -33.4           -172      -15.4      0         n/a     9,798       4,195
+13   ``009_run13_route_band.rst``           detailed route, stopped  n/a             n/a       n/a        0         308     9,798       4,195
+13A  ``009_run13_route_band.rst``           global route             -14.7           -98       -18.2      0         n/a     9,771       3,697
+13C  ``009_run13_route_band.rst``           global route             -5.9            -46       -21.6      0         n/a     9,752       3,959
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes
@@ -42,7 +45,8 @@ addresses, from the last full sign-off run (run 6, old RTL, no ECO) to the
 latest runs of the current design, which have not passed detailed routing.
 Run 10's figures are at global route with one corner loaded, run 12's at
 global route at SS and, for the clocks, ``make clock_report`` on its
-global-routed database with clock wires estimated on M5. "Not measured"
+global-routed database with clock wires estimated on M5, and its
+detailed-route count is run 13's, which routed run 12's database. "Not measured"
 marks a class that needs a routed block.
 
 ==================================  ===========================  ===========================  ===========================
@@ -56,7 +60,7 @@ hold cells after the trees          8,316                        9,467          
 slew over the limit                 141 pins (tie nets)          not measured                 not measured
 ports without a buffer              42                           679 port buffers, unjudged   679 port buffers, unjudged
 rail shorts to macros               5                            not measured                 not measured
-detailed-route violations           0                            2,049, stopped               not routed
+detailed-route violations           0                            2,049, stopped               308, stopped (run 13)
 CK insertion, SS                    381.7 ps                     423.4 ps (run 9 trees)       413.2 ps
 CK spread, SS                       50.2 ps                      not measured                 102.8 ps
 DCLK spread, SS                     76.4 ps                      not measured                 82.2 ps

@@ -19,18 +19,19 @@ The block is **not signed off**, and the current design has **no routed
 database**. The picture is the routed layout of run 6, on the RTL before the
 open row and the crossing latches (172.8 um die). Since then the RTL holds the
 open row and the crossing latches (46,851 cells after synthesis), the outline
-follows the 53% starting utilization (S = 88.56 um), and runs 7 to 10 took the
-new design to global routing. Run 10 was then routed in detail and did not
-converge: 2,049 violations were left after five iterations (about four
-hours), 90% of them in one window between a channel 0 read-buffer macro and
-the top edge, where strings of hold buffers, the row-table registers and
-clock nets filled the rows. The flow now mends hold with the kit's hold
-buffers, which on run 10's trees took the hold cells from 9,467 to 4,195
-and setup at global route from -43.8 to -24.4 ps (run 11), and holds back
-more of M2 and M3 in global routing. Run 12 rebuilt the block with both to
-global routing (no overflow, setup -33.4 ps at SS), but neither fix has been
-routed in detail yet (`runs/008_run10_route_hold_cells.rst`). No `signoff` run of the current
-design exists; the last full sign-off run is run 6, whose figures are in
+follows the 53% starting utilization (S = 88.56 um), and runs 7 to 13 took the
+new design to global routing and twice into detailed routing. Run 10's route
+left 2,049 violations after five iterations. The flow then mended hold with
+the kit's hold buffers (4,195 hold cells in place of 9,467) and held back more
+of M2 and M3 in global routing (run 12), and run 13 routed that database to
+308 violations after seven iterations (four and a half hours), where it stalled:
+nine tenths of what was left lay in one band between a channel 0 read-buffer
+macro and the top edge, on the gated clock trees of the row table and the
+clock balance nets (`runs/009_run13_route_band.rst`). The flow now holds global
+placement to 35% in that band, which emptied it to a quarter of its cells at
+global route and took setup there from -33.4 to -14.7 ps (run 13A), but that
+has not yet been routed in detail. No `signoff` run of the current design
+exists; the last full sign-off run is run 6, whose figures are in
 `runs/006_full_pass.rst` and `runs/signoff.csv`. What stands open is listed in
 `signoff/pending` with its figure and cause.
 
@@ -56,7 +57,7 @@ the last result and what changed since.
 | early (sdc, constrained, exceptions, placement) | pass in CI on the current placement | |
 | size, structure, crossings, equiv, rtl, gatesim | run 6 on the old RTL | the `rtl` fault's cause removed; gatesim on the synthesised netlist passed in a scratch run |
 | slack | run 6: setup met, hold and removal missed with no ECO | run 12 misses setup by 33.4 ps and hold by 15.4 ps at global route, before the ECO (see `signoff/pending`) |
-| clocks, electrical, routing | run 6: clock slew, 141 slew pins and 42 unbuffered ports, 5 rail shorts | divider clock buffer, tie cells per load, port buffers and rows cut beside macros are in the flow; run 10's detailed route stopped with 2,049 violations; hold buffers and layer adjustments in the flow, not yet routed |
+| clocks, electrical, routing | run 6: clock slew, 141 slew pins and 42 unbuffered ports, 5 rail shorts | divider clock buffer, tie cells per load, port buffers and rows cut beside macros are in the flow; run 13's detailed route stalled at 308 violations; the placement blockage over the band above RB3 is in the flow, not yet routed |
 | power, ir | run 6 failed on the zero-delay race | the race is removed in the design; no final netlist yet |
 
 ## Targets and results

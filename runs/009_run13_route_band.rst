@@ -132,9 +132,19 @@ to the top edge), and removes it once global placement ends. A check of the
 committed script on run 12's floorplan gave 103.5 um2 in the band after
 global placement, against 105.3 um2 in run 13A.
 
+A detailed route of run 13A's database (the flow's route stage at 12
+threads, beside a CI run for its first half hour) ended its first iteration
+with 24,858 violations against run 13's 25,681 (41 minutes, peak 23.7 GB)
+and was stopped in its second iteration when the session landed. The first
+iteration says little of convergence, since runs 10 and 13 parted most in
+their late iterations, where the band's markers stayed.
+
 5. Not run
 ==========
 
 No run of the current design has a routed database yet, so the ECO rounds,
 the fill, the GDS, the sign-off run and the hand-off views of the current
-design have not run.
+design have not run. The blockage has not been judged by a detailed route
+to its end, nor at the flow's 8 threads from global placement on. The row
+table's gated clock trees (two levels under each of the 48 entries' clock
+gates, from the tree builder's clusters of 12 sinks) were not changed.

@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 Run 13: detailed route of run 12, and the band above the read macros
-==================================================================
+====================================================================
 
 1. Purpose
 ==========

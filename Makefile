@@ -66,8 +66,8 @@ $(STAMPS)/fill: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/fill.tcl
 
 $(STAMPS)/eco: FORCE
-	@mkdir -p $(STAMPS) && echo "$(ECO_MODE)" > $(STAMPS)/eco_mode
-	@$(STAMP) $@ flow/common.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/eco_mode
+	@mkdir -p $(STAMPS) && echo "$(ECO_MODE) $(ECO_CLOCK_SLEW)" > $(STAMPS)/eco_mode
+	@$(STAMP) $@ flow/common.tcl flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/eco_mode
 
 $(STAMPS)/gds: FORCE
 	@$(STAMP) $@ flow/gds.py
@@ -135,17 +135,20 @@ $(OUT_DIR)/6_2_route.odb: $(OUT_DIR)/6_1_grt.odb $(STAMPS)/route
 $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 	$(OPENROAD) flow/fill.tcl > $(OUT_DIR)/logs/6_3_fill.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_3_fill.log; exit 1)
 
-# The ECO rounds on the routed block: setup at SS, then hold at each corner
-# alone in both modes, each on the SPEF of its input. A round
-# with nothing to repair writes its input as it is. The last writes the
-# final database, DEF and netlist, and its SPEF follows.
-# With ECO_MODE=none the routed and filled block becomes the final one as it
-# is, with its misses reported.
-ECO_MODE ?= repair
+# The ECO on the routed block: the clock drivers that the TT check lists (a
+# session of their own, since the repairs stop on the parasitics that edits
+# made outside them leave behind), electrical and setup repair at SS, hold at FF in both modes and at SS in
+# the shift mode, then hold and setup sizing at SS in the functional mode
+# and one detailed route of every net that the chain changed. Every session
+# reads the SPEF of the routed and filled block; the final SPEF follows the
+# route. With ECO_MODE=none the routed and filled block becomes the final
+# one as it is, with its misses reported.
+ECO_MODE       ?= repair
+ECO_CLOCK_SLEW ?= 55
 
 EXTRACT = EXTRACT_IN=$(1) $(OPENROAD) flow/extract.tcl > $(OUT_DIR)/logs/$(1)_extract.log 2>&1 || \
   (tail -20 $(OUT_DIR)/logs/$(1)_extract.log; exit 1)
-ECO = ECO_CORNERS="$(1)" ECO_CHECK=$(2) ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) \
+ECO = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_SPEF=6_3_fill \
   $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
 ifeq ($(ECO_MODE),none)
@@ -156,16 +159,17 @@ $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
 else
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
 	$(call EXTRACT,6_3_fill)
-	$(call ECO,slow,setup,6_3_fill,6_4_eco_setup)
-	$(call EXTRACT,6_4_eco_setup)
-	$(call ECO,fast,hold,6_4_eco_setup,6_5_eco_hold_fast)
-	$(call EXTRACT,6_5_eco_hold_fast)
-	$(call ECO,fast,hold,6_5_eco_hold_fast,6_6_eco_hold_shift_fast,constraints/shift.sdc)
-	$(call EXTRACT,6_6_eco_hold_shift_fast)
-	$(call ECO,slow,hold,6_6_eco_hold_shift_fast,6_7_eco_hold_slow)
-	$(call EXTRACT,6_7_eco_hold_slow)
-	$(call ECO,slow,hold,6_7_eco_hold_slow,6_final,constraints/shift.sdc)
+	ECO_IN=6_3_fill ECO_SPEF=6_3_fill ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) flow/eco_clock.tcl \
+	  > $(OUT_DIR)/logs/6_4_eco_clock_tt.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_4_eco_clock_tt.log; exit 1)
+	$(call ECO,slow,clock,6_3_fill,6_4_eco_clock)
+	$(call ECO,slow,electrical setup,6_4_eco_clock,6_5_eco_setup)
+	$(call ECO,fast,hold,6_5_eco_setup,6_6_eco_hold_fast)
+	$(call ECO,fast,hold,6_6_eco_hold_fast,6_7_eco_hold_shift_fast,constraints/shift.sdc)
+	$(call ECO,slow,hold,6_7_eco_hold_shift_fast,6_8_eco_hold_shift_slow,constraints/shift.sdc)
+	THREADS=$(ROUTE_THREADS) $(call ECO,slow,hold sizing route,6_8_eco_hold_shift_slow,6_final)
 	$(call EXTRACT,6_final)
+	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_6_eco_hold_fast.log \
+	  6_7_eco_hold_shift_fast.log 6_8_eco_hold_shift_slow.log 6_final.log > ../reports/6_eco_summary.txt
 endif
 
 $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(STAMPS)/gds

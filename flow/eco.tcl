@@ -1,11 +1,33 @@
 # ==============================================================================
-# eco.tcl    incremental timing repair on the routed block
+# eco.tcl    timing and clock repair on the routed block, in one routed round
 # ==============================================================================
 
-# ECO_CORNERS names the corners loaded together and ECO_CHECK what is
-# repaired (setup, hold, or none to write the input as it is). Hold is
-# repaired one corner a session, because with both loaded the divided clocks
-# take the slow corner's latency up to the divider at the fast corner too.
+# The ECO is a chain of sessions on the routed block. Each loads one corner
+# and one mode (ECO_CORNERS, ECO_SDC) with the SPEF of the routed block
+# (ECO_SPEF), makes the repairs that ECO_STEPS names, legalizes the new and
+# resized cells with every other cell held, takes the wires off each net
+# whose pins changed and routes those nets globally again. Only a session
+# whose steps end with 'route' runs the detailed router, once, on every net
+# that lost its wires in the chain. On run 14's block a detailed route after
+# each round swept the whole die at the pace of a full route (20% of its
+# first iteration in 12 minutes), so a routed round per corner and mode
+# would have taken hours.
+#
+# Hold is repaired one corner a session, because with both loaded the
+# divided clocks take the slow corner's latency up to the divider at the
+# fast corner too. A net changed in an earlier session of the chain keeps
+# its old parasitics in the SPEF, or none, until the final extraction, which
+# sign-off reads.
+#
+# Steps, in the order given:
+#   clock       the driver changes that flow/eco_clock.tcl listed for clock
+#               pin slew at TT
+#   electrical  slew, capacitance and fanout, the test nets included
+#   setup       setup repair with every move
+#   sizing      setup repair by cell size, flavour and pin order only
+#   hold        hold repair with the kit's hold buffers
+#   route       detailed route of every net without wires, then fillers
+# ECO_STEPS = none writes the input as it is.
 set corners $::env(ECO_CORNERS)
 source flow/common.tcl
 
@@ -24,17 +46,29 @@ if {[file tail $sdc] eq "shift.sdc"} {
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set steps $::env(ECO_STEPS)
+set start [clock seconds]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# ------------------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------------------
-
-# The SPEF comes from flow/extract.tcl on the same database.
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/$::env(ECO_IN).spef
+# Nets that an earlier session of the chain changed are estimated from
+# placement; every other net takes the routed block's SPEF. A net that the
+# repair changes is estimated again from placement.
+set spef $out_dir/$::env(ECO_SPEF).spef
+set changed_before {}
+if {[file exists $out_dir/$::env(ECO_IN).touched]} {
+  set handle [open $out_dir/$::env(ECO_IN).touched]
+  set changed_before [split [string trim [read $handle]] "\n"]
+  close $handle
+  set spef $out_dir/$::env(ECO_OUT)_base.spef
+  puts [exec python3 scripts/spef_without.py $out_dir/$::env(ECO_SPEF).spef $out_dir/$::env(ECO_IN).touched $spef]
 }
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+puts "eco: $::env(ECO_OUT): steps $steps at $corners with [file tail $sdc], views and SPEF read in [expr {[clock seconds] - $start}] s"
 
 proc misses {} {
   set setup [sta::worst_slack_cmd max]
@@ -43,46 +77,195 @@ proc misses {} {
   set caps  [sta::max_capacitance_violation_count]
   puts [format "eco: at %s worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
     $::corners [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slews $caps]
-  switch $::env(ECO_CHECK) {
-    hold  { return [expr {$hold < 0}] }
-    setup { return [expr {$setup < 0 || $slews > 0 || $caps > 0}] }
-    none  { return 0 }
+  return [dict create setup $setup hold $hold slews $slews caps $caps]
+}
+
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
-  error "ECO_CHECK $::env(ECO_CHECK) is not setup, hold or none"
+  error "[$inst getName] has no output"
+}
+
+# A second copy of a driver beside the first, on the same input, takes the
+# sinks on the far side of the median along the longer side of their spread.
+proc split_clock_net {inst index} {
+  set out [[output_iterm $inst] getNet]
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  lassign [$inst getLocation] dx dy
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low  [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  # The copy takes the half farther from the driver.
+  set driver_at [expr {$axis == 1 ? $dx : $dy}]
+  set mid [lindex [lindex $high 0] $axis]
+  set moved [expr {$driver_at < $mid ? $high : $low}]
+
+  set copy [odb::dbInst_create $::block [$inst getMaster] eco_clock_copy_$index]
+  set net [odb::dbNet_create $::block eco_clock_net_$index]
+  $net setSigType CLOCK
+  if {[$out getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$out getNonDefaultRule]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [output_iterm $copy] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return [llength $moved]
+}
+
+proc fix_clock_slew {} {
+  set list $::out_dir/reports/eco_clock_slew.tsv
+  set handle [open $list]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![string match "# eco_clock.tcl*" [lindex $lines 0]] || [lindex $lines 1] ne "driver\tmaster\tchange\tworst_ps\tsinks_over"} {
+    error "$list is not a list from eco_clock.tcl"
+  }
+  set sized 0
+  set copied 0
+  set left {}
+  set index 0
+  foreach line [lrange $lines 2 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      error "$list: unparsed line '$line'"
+    }
+    lassign $fields name master change worst sinks
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "$list names $name ($master), which the database does not hold"
+    }
+    switch $change {
+      none {
+        lappend left $name
+      }
+      split {
+        split_clock_net $inst [incr index]
+        incr copied
+      }
+      default {
+        replace_cell $name $change
+        incr sized
+      }
+    }
+  }
+  puts "eco: clock slew: $sized drivers sized up, $copied copied, [llength $left] left as they are: $left"
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-if {[misses]} {
-  # Every cell in place now is held, so that only new and resized cells move.
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Pins of every signal net, to find the nets that a step changed.
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
   }
+  return $pins
+}
+
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $state
+}
+
+set repairs [lsearch -all -inline -not -exact $steps route]
+if {$steps ne "none" && [llength $repairs] > 0} {
+  set cells_before [cell_state]
+  set pins_before  [net_pins]
   remove_fillers
+  # Every cell in place now is held, so that only new and resized cells move.
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-
   global_route -start_incremental
-  if {$::env(ECO_CHECK) eq "hold"} {
-    # Hold is mended with the kit's hold buffers, as in the tree stage.
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
-    repair_timing -hold -hold_margin 3
-  } else {
-    if {[file tail $sdc] ne "func.sdc"} {
-      error "electrical and setup repair run with the functional constraints only"
+
+  foreach step $repairs {
+    set found [misses]
+    switch $step {
+      clock {
+        fix_clock_slew
+      }
+      electrical {
+        if {[file tail $sdc] ne "func.sdc"} {
+          error "electrical repair runs with the functional constraints only"
+        }
+        repair_design_test_nets
+      }
+      setup {
+        if {[dict get $found setup] < 0} {
+          repair_timing -setup -repair_tns 100
+        }
+      }
+      sizing {
+        if {[dict get $found setup] < 0} {
+          repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        }
+      }
+      hold {
+        if {[dict get $found hold] < 0} {
+          # Hold is mended with the kit's hold buffers, as in the tree stage.
+          unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+          repair_timing -hold -hold_margin 3
+          set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+        }
+      }
+      default {
+        error "ECO step $step is not clock, electrical, setup, sizing, hold or route"
+      }
     }
-    repair_design_test_nets
-    repair_timing -setup -repair_tns 100
   }
+  misses
+
+  # Cells that are new or changed master are legalized; the rest stay held.
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      set name [$inst getName]
+      if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
         continue
       }
       $inst setPlacementStatus PLACED
@@ -95,12 +278,32 @@ if {[misses]} {
     }
   }
 
-  # Wires of every net on a new, resized or moved cell are routed afresh.
+  # A net loses its wires when its pins changed, or when a cell on it is new,
+  # resized or moved. A swap between the LVT and SLVT flavours of a cell in
+  # place keeps them: the kit's two LEFs differ in the implant layer alone.
+  set changed_cells 0
+  set flavour_swaps 0
+  set new_cells 0
   set touched {}
   foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name]} {
+      set was [dict get $cells_before $name]
+      if {$was eq $now} {
+        continue
+      }
+      if {[lrange $was 1 2] eq [lrange $now 1 2] &&
+          [regsub {_ASAP7_75t_S?L$} [lindex $was 0] ""] eq [regsub {_ASAP7_75t_S?L$} [lindex $now 0] ""]} {
+        incr flavour_swaps
+        continue
+      }
+      incr changed_cells
+    } else {
+      incr new_cells
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -109,14 +312,52 @@ if {[misses]} {
       }
     }
   }
+  set removed_cells 0
+  dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_cells
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  set unwired 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unwired
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
+  set handle [open $out_dir/$::env(ECO_OUT).touched w]
+  puts $handle [join [lsort -unique [concat $changed_before [dict keys $touched]]] "\n"]
+  close $handle
+  puts "eco: $::env(ECO_OUT): $changed_cells cells resized or moved, $flavour_swaps flavour swaps in place, $new_cells added, $removed_cells removed; $unwired nets lose their wires"
+}
 
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+if {[lsearch -exact $steps route] >= 0} {
+  set waiting [llength [unrouted_nets]]
+  puts "eco: detailed route of $waiting nets without wires"
+  set route_start [clock seconds]
   # The router can stop at a pin it finds no access point for, on a net the
   # ECO did not touch, whose old wires block the way. The nets that its
   # message names, directly or by a pin, lose their wires too, and the route
@@ -150,20 +391,29 @@ if {[misses]} {
     }
     puts "eco: [dict size $blocked] nets named by the router routed again: [dict keys $blocked]"
   }
+  set left [llength [unrouted_nets]]
+  if {$left > 0} {
+    error "eco: $left signal nets have no wires after the detailed route"
+  }
+  puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
 }
+
+global_connect
+check_placement -verbose
 
 set final $out_dir/$::env(ECO_OUT)
 write_db $final.odb
-write_def $final.def
-write_verilog $final.v
+if {[lsearch -exact $steps route] >= 0 || $steps eq "none"} {
+  write_def $final.def
+  write_verilog $final.v
+}
+puts "eco: $::env(ECO_OUT) written after [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
 write_timing_report $out_dir/reports/$::env(ECO_OUT)_timing.rpt \
-  "Timing after the $::env(ECO_CHECK) ECO at $corners with [file tail $sdc], extracted parasitics"
+  "Timing after the ECO steps '$steps' at $corners with [file tail $sdc], on the SPEF of $::env(ECO_SPEF) (nets changed in the ECO chain keep old or no parasitics)"

@@ -137,31 +137,35 @@ $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 
 # The ECO on the routed block: the clock drivers that the TT check lists (a
 # session of their own, since the repairs stop on the parasitics that edits
-# made outside them leave behind), electrical and setup repair at SS, hold at FF in both modes and at SS in
-# the shift mode, then hold and setup sizing at SS in the functional mode
-# and one detailed route of every net that the chain changed. Every session
-# reads the SPEF of the routed and filled block; the final SPEF follows the
-# route. With ECO_MODE=none the routed and filled block becomes the final
-# one as it is, with its misses reported.
+# made outside them leave behind), electrical and setup repair at SS, hold at
+# FF in both modes and at SS in the shift mode, then hold and setup sizing at
+# SS in the functional mode and one detailed route of every net that the
+# chain changed, with the fillers after it. Every session reads the routed
+# block's SPEF; the final SPEF follows the route. The ECO starts from the
+# routed block before its fillers, which would only be taken out again.
+# With ECO_MODE=none the routed and filled block becomes the final one as it
+# is, with its misses reported.
 ECO_MODE       ?= repair
 ECO_CLOCK_SLEW ?= 55
 
 EXTRACT = EXTRACT_IN=$(1) $(OPENROAD) flow/extract.tcl > $(OUT_DIR)/logs/$(1)_extract.log 2>&1 || \
   (tail -20 $(OUT_DIR)/logs/$(1)_extract.log; exit 1)
-ECO = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_SPEF=6_3_fill \
+ECO = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_SPEF=$(ECO_BASE) \
   $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
 ifeq ($(ECO_MODE),none)
+ECO_BASE := 6_3_fill
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
 	$(call EXTRACT,6_3_fill)
 	$(call ECO,slow,none,6_3_fill,6_final)
 	$(call EXTRACT,6_final)
 else
-$(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_3_fill.odb $(STAMPS)/eco
-	$(call EXTRACT,6_3_fill)
-	ECO_IN=6_3_fill ECO_SPEF=6_3_fill ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) flow/eco_clock.tcl \
+ECO_BASE := 6_2_route
+$(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/eco
+	$(call EXTRACT,6_2_route)
+	ECO_IN=6_2_route ECO_SPEF=6_2_route ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(OPENROAD) flow/eco_clock.tcl \
 	  > $(OUT_DIR)/logs/6_4_eco_clock_tt.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_4_eco_clock_tt.log; exit 1)
-	$(call ECO,slow,clock,6_3_fill,6_4_eco_clock)
+	$(call ECO,slow,clock,6_2_route,6_4_eco_clock)
 	$(call ECO,slow,electrical setup,6_4_eco_clock,6_5_eco_setup)
 	$(call ECO,fast,hold,6_5_eco_setup,6_6_eco_hold_fast)
 	$(call ECO,fast,hold,6_6_eco_hold_fast,6_7_eco_hold_shift_fast,constraints/shift.sdc)
@@ -329,11 +333,13 @@ scan_sim_final: $(OUT_DIR)/6_final.odb
 
 # The project's own checks that follow the sign-off run. Each is a make
 # target, and every one runs even when another fails.
+# SIGNOFF_FLAGS passes options to the run, such as --record or --release.
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := clock_report check_final check_vt ir_drop scan_sim_final check_crossings fourstate
 
 signoff: $(OUT_DIR)/6_final.gds sources
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status

@@ -138,7 +138,8 @@ $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 # The ECO on the routed block: the clock drivers that the TT check lists (a
 # session of their own, since the repairs stop on the parasitics that edits
 # made outside them leave behind), electrical and setup repair at SS, hold at
-# FF in both modes and at SS in the shift mode, then hold and setup sizing at
+# FF in both modes and at SS in the shift mode, a second driver for each net
+# still over the slew limit (a session of its own too), then hold and setup sizing at
 # SS in the functional mode and one detailed route of every net that the
 # chain changed, with the fillers after it. Every session reads the routed
 # block's SPEF; the final SPEF follows the route. The ECO starts from the
@@ -170,10 +171,11 @@ $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/eco
 	$(call ECO,fast,hold,6_5_eco_setup,6_6_eco_hold_fast)
 	$(call ECO,fast,hold,6_6_eco_hold_fast,6_7_eco_hold_shift_fast,constraints/shift.sdc)
 	$(call ECO,slow,hold,6_7_eco_hold_shift_fast,6_8_eco_hold_shift_slow,constraints/shift.sdc)
-	THREADS=$(ROUTE_THREADS) $(call ECO,slow,hold sizing route,6_8_eco_hold_shift_slow,6_final)
+	$(call ECO,slow,slew,6_8_eco_hold_shift_slow,6_9_eco_slew)
+	THREADS=$(ROUTE_THREADS) $(call ECO,slow,hold sizing route,6_9_eco_slew,6_final)
 	$(call EXTRACT,6_final)
 	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_6_eco_hold_fast.log \
-	  6_7_eco_hold_shift_fast.log 6_8_eco_hold_shift_slow.log 6_final.log > ../reports/6_eco_summary.txt
+	  6_7_eco_hold_shift_fast.log 6_8_eco_hold_shift_slow.log 6_9_eco_slew.log 6_final.log > ../reports/6_eco_summary.txt
 endif
 
 $(OUT_DIR)/6_final.gds: $(OUT_DIR)/6_final.odb $(STAMPS)/gds

@@ -29,6 +29,9 @@
 #               pin slew at TT, and the clock gate enable latches moved to
 #               the CK register tree
 #   electrical  slew, capacitance and fanout, the test nets included
+#   slew        a second copy of each buffer or inverter whose net is still
+#               over the slew limit (an edit outside the repairs: a session
+#               of its own, before any repair)
 #   setup       setup repair with every move
 #   sizing      setup repair by cell size, flavour and pin order only
 #   hold        hold repair with the kit's hold buffers
@@ -99,9 +102,9 @@ proc output_iterm {inst} {
   error "[$inst getName] has no output"
 }
 
-# A second copy of a driver beside the first, on the same input, takes the
+# A second copy of a driver beside the first, on the same inputs, takes the
 # sinks on the far side of the median along the longer side of their spread.
-proc split_clock_net {inst index} {
+proc split_net {inst index} {
   set out [[output_iterm $inst] getNet]
   set sinks {}
   foreach iterm [$out getITerms] {
@@ -109,6 +112,10 @@ proc split_clock_net {inst index} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
     }
+  }
+  if {[llength $sinks] < 2} {
+    # One sink: a copy would only lengthen the wire into its input.
+    return 0
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -124,9 +131,9 @@ proc split_clock_net {inst index} {
   set mid [lindex [lindex $high 0] $axis]
   set moved [expr {$driver_at < $mid ? $high : $low}]
 
-  set copy [odb::dbInst_create $::block [$inst getMaster] eco_clock_copy_$index]
-  set net [odb::dbNet_create $::block eco_clock_net_$index]
-  $net setSigType CLOCK
+  set copy [odb::dbInst_create $::block [$inst getMaster] eco_copy_$::env(ECO_OUT)_$index]
+  set net [odb::dbNet_create $::block eco_copy_net_$::env(ECO_OUT)_$index]
+  $net setSigType [$out getSigType]
   if {[$out getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule [$out getNonDefaultRule]
   }
@@ -148,6 +155,47 @@ proc split_clock_net {inst index} {
   $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $copy setPlacementStatus PLACED
   return [llength $moved]
+}
+
+set copies 0
+
+# Nets still over the slew limit after repair_design, which leaves some on
+# extracted parasitics: on run 16's routed block a BUFx24 drove 77 scan
+# enable pins over 23 by 26 um at 357 ps at SS, and repair_design found the
+# net and changed nothing. Each such net driven by a buffer or inverter gets
+# a second copy of its driver.
+proc split_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      # A port over the limit has no driver in the block to copy.
+      puts "eco: slew: $name is no cell pin, left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "slew violation at $name on a net without a driver"
+    }
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  set split 0
+  set left {}
+  dict for {name inst} $drivers {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [split_net $inst [incr ::copies]] > 0} {
+      incr split
+    } else {
+      lappend left $name
+    }
+  }
+  puts "eco: slew: [dict size $drivers] drivers of pins over the limit, $split copied, left as they are: $left"
 }
 
 proc fix_clock_slew {} {
@@ -177,7 +225,9 @@ proc fix_clock_slew {} {
         lappend left $name
       }
       split {
-        split_clock_net $inst [incr index]
+        if {[split_net $inst [incr ::copies]] == 0} {
+          error "$list asks to copy $name, which drives one sink"
+        }
         incr copied
       }
       default {
@@ -306,6 +356,9 @@ if {$steps ne "none" && [llength $repairs] > 0} {
         }
         repair_design_test_nets
       }
+      slew {
+        split_slow_nets
+      }
       setup {
         if {[dict get $found setup] < 5e-12} {
           repair_timing -setup -repair_tns 100 -setup_margin 5
@@ -325,7 +378,7 @@ if {$steps ne "none" && [llength $repairs] > 0} {
         }
       }
       default {
-        error "ECO step $step is not clock, electrical, setup, sizing, hold or route"
+        error "ECO step $step is not clock, electrical, slew, setup, sizing, hold or route"
       }
     }
   }

@@ -478,6 +478,34 @@ proc unrouted_nets {} {
 }
 
 if {[lsearch -exact $steps route] >= 0} {
+  # Pins that the router found without an access point in an earlier route
+  # of the same input (listed below, when a route stops on DRT-1231) take
+  # the wires off every net of their cells before the first attempt, since a
+  # route that stops in its third iteration has cost an hour.
+  proc unwire_cells_of {pins} {
+    set count 0
+    foreach pin_name $pins {
+      set iterm [$::block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "eco: $pin_name, named by an earlier route, is not in the database"
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+    }
+    return $count
+  }
+  set blocked_pins $out_dir/$::env(ECO_IN).drt_pins
+  if {[file exists $blocked_pins]} {
+    set handle [open $blocked_pins]
+    set pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    puts "eco: [unwire_cells_of $pins] nets of [llength $pins] cells that an earlier route named lose their wires"
+  }
   set waiting [llength [unrouted_nets]]
   puts "eco: detailed route of $waiting nets without wires"
   set route_start [clock seconds]
@@ -490,8 +518,34 @@ if {[lsearch -exact $steps route] >= 0} {
       break
     }
     puts "eco: detailed route attempt $attempt stopped: $message"
+    # The error itself carries only its code; the router's log line names
+    # the pin (DRT-1231: a pin without an access point, seen on run 16's
+    # block at an untouched scan-in pin in the third iteration).
+    set words [regsub -all {[^A-Za-z0-9_/\[\]\.\\$]+} $message " "]
+    set log $out_dir/logs/$::env(ECO_OUT).log
+    if {[string match *DRT-1231* $message] && [file exists $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] "\n"] {
+        if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+          lappend words $pin_name
+          set record [open $blocked_pins a]
+          puts $record $pin_name
+          close $record
+          set iterm [$block findITerm $pin_name]
+          if {$iterm ne "NULL"} {
+            # The other nets of the pin's cell lose their wires too.
+            foreach other [[$iterm getInst] getITerms] {
+              if {[$other getNet] ne "NULL"} {
+                lappend words [[$other getNet] getName]
+              }
+            }
+          }
+        }
+      }
+      close $handle
+    }
     set blocked {}
-    foreach word [regsub -all {[^A-Za-z0-9_/\[\]\.\\$]+} $message " "] {
+    foreach word $words {
       set word [string trimright $word .]
       set net [$block findNet $word]
       if {$net eq "NULL" && [string first / $word] > 0} {

@@ -140,11 +140,27 @@ foreach flop $divider_flops {
 # the clocks that capture from them (the SRAM branch) rather than midway
 # between CK and the divided trees. On the crossing branch they clocked up to
 # 250 ps after the SRAMs, which left the latch-to-SRAM paths 180 ps short.
+# A latch whose output reaches a clock gate's enable is captured much
+# earlier: the write path's W0 gate is an input capture gate on the DCLK
+# root, clocked about 240 ps before the latch branch at SS, and run 14's
+# routed block missed setup there by 36.1 ps. Such latches stay on the CK
+# register tree.
+set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set enable_latches {}
+foreach cell [get_fanin -to $enables -startpoints_only -only_cells -flat] {
+  if {[string match DLL* [get_property $cell ref_name]]} {
+    dict set enable_latches [get_full_name $cell] 1
+  }
+}
 set latch_loads {}
 dict for {name cell} $latch_cells {
-  lappend latch_loads [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   dict unset crossing $name
+  if {[dict exists $enable_latches $name]} {
+    continue
+  }
+  lappend latch_loads [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
 }
+puts "cts: [dict size $enable_latches] crossing latches that drive a clock gate enable stay on the CK register tree"
 
 # A crossing register behind a clock gate moves with its gate, and so do the
 # gate's other registers.
@@ -584,7 +600,12 @@ proc balance {pins name} {
 
       for {set k 0} {$k < $stages} {incr k} {
         set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+        # Each stage goes in next to the loads, so the first one that a
+        # branch's registers get drives them to the end: a BUFx2 there drove
+        # 7 to 10 registers with up to 88 ps of clock slew at TT (run 14),
+        # against 60 ps.
+        set cell [expr {$branch && $k == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
           -buffer_name ${name}_balance_buffer -net_name ${name}_balance
         # A buffer for a single load is left at the driver, where it would
         # drive the long wire itself, so it is moved next to its load.
@@ -696,7 +717,11 @@ foreach mux [list $dclk_mux $aclk_mux] {
     estimate_parasitics -placement
     set test_sta [get_pins [$mux getName]/[[$test_pin getMTerm] getName]]
     set gap [expr {[pin_arrival $divided_pin] - [pin_arrival $test_sta]}]
-    if {$gap < 12.0} {
+    # A stage adds about 20 ps, and one that passes the divider input moves
+    # the divided trees late against the mean arrival that the shift budgets
+    # count from: run 16's chain ended 3.9 ps past it, and the tree stage
+    # then took 1,659 hold buffers in shift at FF (run 14: 383, 7.5 ps short).
+    if {$gap < 22.0} {
       break
     }
     lassign [$test_pin getAvgXY] found x y

@@ -38,6 +38,10 @@ Run  Record                                 Stage                    WNS (ps)   
 13C  ``009_run13_route_band.rst``           global route             -5.9            -46       -21.6      0         n/a     9,752       3,959
 14   ``010_run14_first_signoff.rst``        sign-off, no ECO         -44.1           -3,600    -18.8      0         0       9,753       3,880
 14H  ``010_run14_first_signoff.rst``        global route, hold       -78.1           -3,065    -19.4 FF   0         n/a     9,824       4,579
+15   ``010_run14_first_signoff.rst``        tree stage, stopped      n/a             n/a       n/a        n/a       n/a     n/a         n/a
+16   ``011_run16_eco.rst``                  global route             -31.5           -495      -13.9      0         n/a     9,967       5,264
+16   ``011_run16_eco.rst``                  ECO route, not ended     -3.1 (est.)     n/a       +6.1 est.  n/a       24      n/a         n/a
+17   ``011_run16_eco.rst``                  global route             -14.5           -121      -10.1      0         n/a     9,850       4,019
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

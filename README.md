@@ -28,12 +28,17 @@ and crossings (`runs/010_run14_first_signoff.rst`). Crossings and gate-level
 simulation were then mended (a listed static crossing, and a bench check that
 came one ROSC edge too early), and a second run on the same block gave
 SIGNOFF OPEN: 25 checks passed, with slack, clocks and electrical open. The
-flow now repairs the test nets and buffers those ports, which needs a new
-route. The
-ECO stage, which repairs slack on the routed block, ran into a detailed route
-at the pace of a full route in its first of five rounds, so no repaired block
-exists yet. What stands open is listed in `signoff/pending` with its figure
-and cause.
+flow now repairs the test nets and buffers those ports. Run 16 routed those
+fixes (2 h 27 min, no violation), and the ECO is now one chain of repair
+sessions without routing and a single detailed route (`runs/011_run16_eco.rst`).
+Its sessions reached, by their own estimates, setup -3.1 ps and hold +6.1 ps
+at SS with no slew miss, but its detailed route had not ended when the
+session closed, so run 16 has no final database and no sign-off run; the
+figures below remain run 14's. Scratch run 17 took the tree-stage changes
+that followed (enable latches on the CK tree, stronger last balance stages,
+sclk chains that stop short) to global route: setup -14.5 ps against run 16's
+-31.5 ps, and 4,019 hold cells against 5,264. What stands open is listed in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 

@@ -4,10 +4,15 @@
 
 include = ["signoff/odell_dsq.limits.toml", "signoff/odell_dsq.sources.toml"]
 
+# The build folder of the block under judgement. Another folder of the same
+# flow (a variant built with OUT_DIR=...) is judged with -D flow=FOLDER.
+[vars]
+flow = "build/odell_dsq"
+
 [files]
-synth = "build/odell_dsq/1_synth.v"
-odb   = "build/odell_dsq/6_final.odb"
-gds   = "build/odell_dsq/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -336,12 +336,14 @@ scan_sim_final: $(OUT_DIR)/6_final.odb
 # The project's own checks that follow the sign-off run. Each is a make
 # target, and every one runs even when another fails.
 # SIGNOFF_FLAGS passes options to the run, such as --record or --release.
+# The run judges the block in OUT_DIR, so that a variant folder
+# (OUT_DIR=build/NAME) is signed off with its own checks in build/signoff/NAME.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := clock_report check_final check_vt ir_drop scan_sim_final check_crossings fourstate
 
 signoff: $(OUT_DIR)/6_final.gds sources
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -D flow=$(OUT_DIR) --out build/signoff/$(notdir $(OUT_DIR)) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status

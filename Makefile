@@ -263,8 +263,19 @@ figure: $(OUT_DIR)/4_place.odb
 	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/4_place.gds -rd png_file=doc/figures/placement.png \
 	  -rd layers=100/0,235/0 -r scripts/layout_figure.py >> $(OUT_DIR)/logs/figure.log 2>&1
 
-layout_figure: $(OUT_DIR)/6_final.gds
-	$(PIN) klayout -zz -rd layout_file=$(OUT_DIR)/6_final.gds -rd png_file=doc/figures/layout.png \
+# The picture of the final block's GDS, or with LAYOUT_DB=STAGE.odb of an
+# earlier stage's database, written out as DEF first (a routed block before
+# its ECO, say).
+LAYOUT_DB ?=
+LAYOUT_FILE := $(if $(LAYOUT_DB),$(basename $(LAYOUT_DB)).def,$(OUT_DIR)/6_final.gds)
+
+ifneq ($(LAYOUT_DB),)
+$(LAYOUT_FILE): $(LAYOUT_DB)
+	DEF_DB=$< $(OPENROAD) scripts/write_def.tcl > $(OUT_DIR)/logs/layout_def.log 2>&1 || (tail -5 $(OUT_DIR)/logs/layout_def.log; exit 1)
+endif
+
+layout_figure: $(LAYOUT_FILE)
+	$(PIN) klayout -zz -rd layout_file=$(LAYOUT_FILE) -rd png_file=doc/figures/layout.png \
 	  -r scripts/layout_figure.py > $(OUT_DIR)/logs/layout_figure.log 2>&1
 
 # ------------------------------------------------------------------------------

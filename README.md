@@ -18,27 +18,28 @@ silicon.
 The block is **not signed off**. The picture is run 14, the first routed
 block of the current design (open row, crossing latches, the 53% outline with
 S = 88.56 um): the flow of commit 80cd556 routed it in detail to no violation
-in nine iterations (3 h 05 min at 12 threads), after the placement blockage
-over the band above the channel 0 read-buffer macro RB3 had cured the stall
-that ended runs 10 and 13. Signed off as routed, with no ECO, it passed 20 of
-the checks that had reported (drc, lvs, routing, power, ir, equiv and rtl
-among them) and missed slack (setup -44.1 ps at SS, hold -18.8 ps), slew on
-the constant test nets, port buffers at the forwarded clocks and scan inputs,
-and crossings (`runs/010_run14_first_signoff.rst`). Crossings and gate-level
-simulation were then mended (a listed static crossing, and a bench check that
-came one ROSC edge too early), and a second run on the same block gave
-SIGNOFF OPEN: 25 checks passed, with slack, clocks and electrical open. The
-flow now repairs the test nets and buffers those ports. Run 16 routed those
-fixes (2 h 27 min, no violation), and the ECO is now one chain of repair
-sessions without routing and a single detailed route (`runs/011_run16_eco.rst`).
-Its sessions reached, by their own estimates, setup -3.1 ps and hold +6.1 ps
-at SS with no slew miss, but its detailed route had not ended when the
-session closed, so run 16 has no final database and no sign-off run; the
-figures below remain run 14's. Scratch run 17 took the tree-stage changes
-that followed (enable latches on the CK tree, stronger last balance stages,
-sclk chains that stop short) to global route: setup -14.5 ps against run 16's
--31.5 ps, and 4,019 hold cells against 5,264. What stands open is listed in
-`signoff/pending` with its figure and cause.
+in nine iterations (3 h 05 min at 12 threads). Signed off as routed, with no
+ECO, it passed 20 of the checks that had reported (drc, lvs, routing, power,
+ir, equiv and rtl among them) and missed slack (setup -44.1 ps at SS, hold
+-18.8 ps), slew on the constant test nets, port buffers at the forwarded
+clocks and scan inputs, and crossings (`runs/010_run14_first_signoff.rst`).
+Crossings and gate-level simulation were then mended, and a second run on the
+same block gave SIGNOFF OPEN: 25 checks passed, with slack, clocks and
+electrical open. The flow now repairs the test nets and buffers those ports
+(run 16, `runs/011_run16_eco.rst`), and the ECO is one chain of repair
+sessions without routing and a single detailed route. The tree stage then
+kept the enable latches on the CK tree, took stronger last balance stages and
+stopped the sclk chains short (scratch run 17: setup -14.5 ps at global route
+against run 16's -31.5 ps, 4,019 hold cells against 5,264).
+
+Run 18 (`runs/012_run18_clean_build.rst`) rebuilt the block from synthesis
+in an empty build folder with the flow of commit b18ab98, and repeated
+scratch run 17's global route to the last figure. Its detailed route on this
+machine took over four and a half hours at 12 threads (run 16: 2 h 27 min),
+so neither the ECO's route nor a sign-off run fitted in the session; no
+block after run 14 has been signed off, and the figures below remain run
+14's. What stands open is listed in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 

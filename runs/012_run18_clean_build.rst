@@ -1,6 +1,6 @@
-===================================================================
-Run 18: the block rebuilt from an empty build folder, ECO and sign-off
-===================================================================
+=======================================================================
+Run 18: the block rebuilt from an empty build folder, to detailed route
+=======================================================================
 
 1. Purpose
 ==========
@@ -8,11 +8,10 @@ Run 18: the block rebuilt from an empty build folder, ECO and sign-off
 Run 18 is the flow of commit b18ab98 (the tree stage of scratch run 17:
 enable latches on the CK tree, BUFx4 last balance stages, sclk chains that
 stop short), built from synthesis in an empty build folder, since the build
-folder of runs 16 and 17 was not on this machine. It was routed in detail at
-12 threads, taken through the ECO chain of run 16 (``make gds``) and judged by
-the full sign-off run (``make signoff SIGNOFF_FLAGS=--record``). Every file it
-read is committed, so it is also the rebuild from committed files that the
-release asks for.
+folder of runs 16 and 17 was not on this machine, and routed in detail at 12
+threads. The ECO chain of run 16 (``make gds``) and the full sign-off run
+were to follow. Every file it read is committed, so it is also a rebuild from
+committed files.
 
 2. Synthesis to global route
 ============================
@@ -44,12 +43,18 @@ Iteration  Violations  Elapsed (min)  Run 16
 2          2,814       74             2,907
 3          250         48             325
 4          129         17             100
+5          111         14             9
 =========  ==========  =============  ======
 
 The first three iterations, which sweep the whole die, took 3 h 56 min; run
 16's whole route had taken 2 h 27 min at the same thread count. At one
 reading in the second iteration the router used about one core, with the load
-average down to 4: one window held the last workers of that pass. The route was in its sixth iteration when this record was written.
+average down to 4: one window held the last workers of that pass.
+
+Iterations 4 and 5 cut the count slowly (250, 129, 111), where run 16 fell
+from 325 to 9 over the same two. The route was in iteration 6 when the
+session had to end at 6 h 20 min, so run 18 has no routed database; its
+global-routed database ``6_1_grt.odb`` stays in the build folder.
 
 4. Not run
 ==========
@@ -58,5 +63,5 @@ The ECO chain (``make gds``), the sign-off run and the project's own checks
 after it, the clock report, the hand-off views and the layout picture were
 not run on run 18: at this machine's pace the ECO's detailed route (three
 whole-die sweeps, about 75 minutes in run 16) would take about two hours, and
-the sign-off run about one more, after a route of nearly five hours.
+the sign-off run about one more, after a route of over five hours.
 

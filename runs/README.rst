@@ -43,7 +43,7 @@ Run  Record                                 Stage                    WNS (ps)   
 16   ``011_run16_eco.rst``                  ECO route, not ended     -3.1 (est.)     n/a       +6.1 est.  n/a       24      n/a         n/a
 17   ``011_run16_eco.rst``                  global route             -14.5           -121      -10.1      0         n/a     9,850       4,019
 18   ``012_run18_clean_build.rst``          global route             -14.5           -121      -10.1      0         n/a     9,850       4,019
-18   ``012_run18_clean_build.rst``          detailed route, running  n/a             n/a       n/a        0         129     9,850       4,019
+18   ``012_run18_clean_build.rst``          detailed route, stopped  n/a             n/a       n/a        0         111     9,850       4,019
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

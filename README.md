@@ -35,9 +35,10 @@ against run 16's -31.5 ps, 4,019 hold cells against 5,264).
 Run 18 (`runs/012_run18_clean_build.rst`) rebuilt the block from synthesis
 in an empty build folder with the flow of commit b18ab98, and repeated
 scratch run 17's global route to the last figure. Its detailed route on this
-machine took over four and a half hours at 12 threads (run 16: 2 h 27 min),
-so neither the ECO's route nor a sign-off run fitted in the session; no
-block after run 14 has been signed off, and the figures below remain run
+machine was still in iteration 6 with 111 violations after five and a half
+hours at 12 threads (run 16 routed in 2 h 27 min), so it has no routed
+database, and neither the ECO nor a sign-off run followed; no block after
+run 14 has been signed off, and the figures below remain run
 14's. What stands open is listed in `signoff/pending` with its figure and
 cause.
 

@@ -129,6 +129,42 @@ started.
 5. Detailed route
 =================
 
-The router runs at 12 threads, as in run 18, on a machine of the same kind
-(15 cores at 2.0 GHz). Its first iteration took about 40 minutes, where run
-18's took 66. This section is completed as the route goes on.
+The router ran at 12 threads, as in run 18, on a machine of the same kind
+(15 cores at 2.0 GHz). Its violation count after each iteration, with the
+iteration's time, is given in the following table beside run 18's.
+
+=========  ==========  =============  ======  ===================
+Iteration  Violations  Elapsed (min)  Run 18  Run 18 elapsed (min)
+=========  ==========  =============  ======  ===================
+0          25,874      53             24,598  66
+1          4,427       103            4,034   96
+2          3,203       111            2,814   74
+=========  ==========  =============  ======  ===================
+
+After iteration 0 the markers were spread over the die and mostly on M2
+(5,127 end-of-line keep-out, 3,986 recheck, 1,614 shorts and 826
+end-of-line spacing on M2, of 25,874): the pin-edge strips leave the
+whole-die count of the first iterations about where run 18 had it, and they
+are not what makes these sweeps long. The peak memory was 28.5 GB.
+
+After iteration 2, 3,203 markers remained, 1,010 of them on M2 and 1,356
+on M3 (690 metal spacing there). The first three iterations, which sweep the
+whole die, took 4 h 27 min, against run 18's 3 h 56 min. Iteration 3 (48
+minutes in run 18) could not have ended before the session had to land, so
+the route was stopped when it began, at 4 h 48 min from the route's start;
+run 19 has no routed database, and its global-routed database stays in the
+build folder.
+
+6. What follows
+===============
+
+The strips can only be judged in the iterations after the third, where run
+18's markers gathered at RB3; no iteration past the third ran here. The
+route has to be run again to its end (about five hours on this kind of
+machine), and the ECO chain (``make gds``) and the full sign-off run
+(``make signoff``) after it, each in a session of its own, since the three
+do not fit in one. Two changes could shorten the sweeps and are not yet
+tried: padding each cell by a site on both sides in detailed placement,
+against the M2 end-of-line and short markers between abutting cells' pins
+(the flow pads in global placement only), and the router at 14 threads,
+since it runs alone.

@@ -45,6 +45,7 @@ Run  Record                                 Stage                    WNS (ps)   
 18   ``012_run18_clean_build.rst``          global route             -14.5           -121      -10.1      0         n/a     9,850       4,019
 18   ``012_run18_clean_build.rst``          detailed route, stopped  n/a             n/a       n/a        0         111     9,850       4,019
 19   ``013_run19_pin_strips.rst``           global route             -0.3            -0.4      -14.6      0         n/a     9,749       3,439
+19   ``013_run19_pin_strips.rst``           detailed route, stopped  n/a             n/a       n/a        0         3,203   9,749       3,439
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

@@ -37,10 +37,18 @@ in an empty build folder with the flow of commit b18ab98, and repeated
 scratch run 17's global route to the last figure. Its detailed route on this
 machine was still in iteration 6 with 111 violations after five and a half
 hours at 12 threads (run 16 routed in 2 h 27 min), so it has no routed
-database, and neither the ECO nor a sign-off run followed; no block after
-run 14 has been signed off, and the figures below remain run
-14's. What stands open is listed in `signoff/pending` with its figure and
-cause.
+database. Of its 129 markers after the fourth iteration, 121 lay along the
+pin edge of one read-buffer macro, where the open-row table's registers and
+gated-clock buffers had filled the strip beside the pins. Run 19
+(`runs/013_run19_pin_strips.rst`) holds a 4-um strip along every macro's pin
+edge to 35% in global placement (commit b17d1e6), and was rebuilt from
+synthesis: at global route RB3's strip held 0.25 of cells against 0.78,
+setup was -0.3 ps (TNS -0.4 ps) against -14.5 ps, with 3,439 hold cells
+against 4,019 and no overflow. Its detailed route, at 12 threads, left 3,203 violations after
+the three whole-die sweeps (run 18: 2,814) in 4 h 27 min, and was stopped
+before the session's end, so it has no routed database either. No block
+after run 14 has been signed off, and the figures below remain run 14's.
+What stands open is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 

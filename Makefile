@@ -139,7 +139,8 @@ $(OUT_DIR)/6_3_fill.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/fill
 # The ECO on the routed block: the clock drivers that the TT check lists (a
 # session of their own, since the repairs stop on the parasitics that edits
 # made outside them leave behind), electrical and setup repair at SS, hold at
-# FF in both modes and at SS in the shift mode, a second driver for each net
+# FF in both modes (each after an SS session that lists the nets whose SS
+# setup slack a hold buffer would break) and at SS in the shift mode, a second driver for each net
 # still over the slew limit (a session of its own too), then hold and setup sizing at
 # SS in the functional mode and one detailed route of every net that the
 # chain changed, with the fillers after it. That route also carries on the
@@ -154,7 +155,7 @@ ECO_CLOCK_SLEW ?= 55
 
 EXTRACT = EXTRACT_IN=$(1) $(OPENROAD) flow/extract.tcl > $(OUT_DIR)/logs/$(1)_extract.log 2>&1 || \
   (tail -20 $(OUT_DIR)/logs/$(1)_extract.log; exit 1)
-ECO = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_SPEF=$(ECO_BASE) \
+ECO = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_GUARD=$(6) ECO_SPEF=$(ECO_BASE) \
   $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
 ifeq ($(ECO_MODE),none)
@@ -171,8 +172,10 @@ define ECO_SESSIONS
 	  > $(OUT_DIR)/logs/6_4_eco_clock_tt.log 2>&1 || (tail -20 $(OUT_DIR)/logs/6_4_eco_clock_tt.log; exit 1)
 	$(call ECO,slow,clock,6_2_route,6_4_eco_clock)
 	$(call ECO,slow,electrical setup,6_4_eco_clock,6_5_eco_setup)
-	$(call ECO,fast,hold,6_5_eco_setup,6_6_eco_hold_fast)
-	$(call ECO,fast,hold,6_6_eco_hold_fast,6_7_eco_hold_shift_fast,constraints/shift.sdc)
+	$(call ECO,slow,guard,6_5_eco_setup,6_5_guard)
+	$(call ECO,fast,hold,6_5_eco_setup,6_6_eco_hold_fast,,6_5_guard.guard)
+	$(call ECO,slow,guard,6_6_eco_hold_fast,6_6_guard)
+	$(call ECO,fast,hold,6_6_eco_hold_fast,6_7_eco_hold_shift_fast,constraints/shift.sdc,6_6_guard.guard)
 	$(call ECO,slow,hold,6_7_eco_hold_shift_fast,6_8_eco_hold_shift_slow,constraints/shift.sdc)
 	$(call ECO,slow,slew,6_8_eco_hold_shift_slow,6_9_eco_slew)
 endef
@@ -186,7 +189,7 @@ $(OUT_DIR)/6_9_eco_slew.odb: $(OUT_DIR)/6_2_route.odb $(STAMPS)/eco
 $(OUT_DIR)/6_final.odb: $(OUT_DIR)/6_9_eco_slew.odb
 	THREADS=$(ROUTE_THREADS) $(call ECO,slow,hold sizing route,6_9_eco_slew,6_final)
 	$(call EXTRACT,6_final)
-	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_6_eco_hold_fast.log \
+	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_5_guard.log 6_6_eco_hold_fast.log 6_6_guard.log \
 	  6_7_eco_hold_shift_fast.log 6_8_eco_hold_shift_slow.log 6_9_eco_slew.log 6_final.log > ../reports/6_eco_summary.txt
 endif
 
@@ -212,7 +215,7 @@ eco_dry_sessions:
 	  (tail -20 $(OUT_DIR)/logs/6_2_route_estimate.log; exit 1)
 	$(ECO_SESSIONS)
 	$(call ECO,slow,hold sizing,6_9_eco_slew,6_final)
-	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_6_eco_hold_fast.log \
+	cd $(OUT_DIR)/logs && grep -h '^eco' 6_4_eco_clock_tt.log 6_4_eco_clock.log 6_5_eco_setup.log 6_5_guard.log 6_6_eco_hold_fast.log 6_6_guard.log \
 	  6_7_eco_hold_shift_fast.log 6_8_eco_hold_shift_slow.log 6_9_eco_slew.log 6_final.log
 
 synth:        $(OUT_DIR)/1_synth.v

@@ -34,7 +34,11 @@
 #               of its own, before any repair)
 #   setup       setup repair with every move
 #   sizing      setup repair by cell size, flavour and pin order only
-#   hold        hold repair with the kit's hold buffers
+#   hold        hold repair with the kit's hold buffers; at the fast corner
+#               alone, the nets of the guard list (ECO_GUARD) get none
+#   guard       no repair: lists the nets whose setup slack at SS in the
+#               functional mode is under the guard, for the fast hold
+#               sessions after it (a session of its own)
 #   route       detailed route of every net without wires, then fillers; it
 #               also repairs the markers that the block's route left after
 #               its two whole-die sweeps, from its fourth iteration on
@@ -379,6 +383,98 @@ proc cell_state {} {
   return $state
 }
 
+# ------------------------------------------------------------------------------
+# Setup guard for hold repair at the fast corner
+# ------------------------------------------------------------------------------
+
+# A session that loads the fast corner alone sees only the fast corner's
+# setup slack, and the hold repair checks each buffer against that. On run
+# 20's routed block the FF session put two hold buffers (77.1 and 113.4 ps at
+# SS) on the two nets that an ACLK register's hold path into a read buffer
+# macro's write data shares with a crossing latch's setup path, and SS setup
+# fell from +5.2 to -104.2 ps. The register's own net, with setup slack to
+# spare at SS, was the place for them. So an SS session lists every net whose
+# driver has less setup slack at SS in the functional mode than the guard,
+# and the fast hold sessions mark those nets dont_touch, which the hold
+# repair passes over, while they run. The guard is a hold buffer's delay at
+# SS with its slew on the path (up to 113 ps on run 20's block) and some
+# room. On run 20's block, before the hold sessions, 9,372 of 55,154 nets lay
+# under it, and each of the 546 endpoints within 5 ps of a hold miss at FF in
+# the functional mode had a net above it on its worst path but two, which
+# were not misses (+4.1 and +0.6 ps).
+set hold_guard_ps 150.0
+
+proc write_guard {} {
+  if {[file tail $::sdc] ne "func.sdc" || $::corners ne "slow"} {
+    error "the guard list is taken at slow with the functional constraints"
+  }
+  sta::worst_slack_cmd max
+  set names {}
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$pin eq ""} {
+      error "guard: the driver of [$net getName] is not in the timing graph"
+    }
+    incr count
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $::hold_guard_ps} {
+      lappend names [$net getName]
+    }
+  }
+  set path $::out_dir/$::env(ECO_OUT).guard
+  set handle [open $path w]
+  puts $handle "# eco.tcl guard: nets under $::hold_guard_ps ps of setup slack at slow with func.sdc on $::env(ECO_IN)"
+  puts $handle [join [lsort $names] "\n"]
+  close $handle
+  puts "eco: guard: [llength $names] of $count driven nets under $::hold_guard_ps ps of setup slack at slow, listed in [file tail $path]"
+}
+
+# The fast hold sessions hold the guard list's nets while they repair, and
+# give back only the marks that they set.
+proc guard_nets {} {
+  if {![info exists ::env(ECO_GUARD)] || $::env(ECO_GUARD) eq ""} {
+    error "hold repair at the fast corner alone needs a guard list (ECO_GUARD)"
+  }
+  set path $::out_dir/$::env(ECO_GUARD)
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![string match "# eco.tcl guard:*" [lindex $lines 0]]} {
+    error "$path is not a guard list from eco.tcl"
+  }
+  set held {}
+  foreach name [lrange $lines 1 end] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "$path names $name, which the database does not hold"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco: hold: [llength $held] nets of [file tail $path] held from hold buffers for their setup slack at slow"
+  return $held
+}
+
+if {$steps eq "guard"} {
+  misses
+  write_guard
+  puts "eco: $::env(ECO_OUT) guard written after [expr {[clock seconds] - $start}] s"
+  exit
+}
+if {[lsearch -exact $steps guard] >= 0} {
+  error "the guard step runs in a session of its own"
+}
+
 set repairs [lsearch -all -inline -not -exact $steps route]
 if {$steps ne "none" && [llength $repairs] > 0} {
   set cells_before [cell_state]
@@ -421,9 +517,16 @@ if {$steps ne "none" && [llength $repairs] > 0} {
       hold {
         if {[dict get $found hold] < 5e-12} {
           # Hold is mended with the kit's hold buffers, as in the tree stage.
+          set held {}
+          if {$corners eq "fast"} {
+            set held [guard_nets]
+          }
           unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
           repair_timing -hold -hold_margin 5
           set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+          foreach net $held {
+            $net setDoNotTouch 0
+          }
         }
       }
       default {

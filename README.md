@@ -53,9 +53,17 @@ latency-balancing chains, which the ECO's clock step now trims. It splits
 the route across sessions (commit 5340181): `make route` stops after the
 two whole-die sweeps (4,427 markers, 3 h 04 min at 12 threads) and the
 ECO's last detailed route, which keeps the wires in place, repairs them.
-Its ECO repair sessions ran on that block (`make eco_repair`); the last
-ECO session, the GDS and sign-off have not run. No block after run 14 has
-been signed off, and the figures below remain run 14's.
+Its ECO repair sessions ran on that block (`make eco_repair`) and read
+-104.2 ps of setup at SS after the hold sessions. Run 21
+(`runs/015_run21_eco_guard_route.rst`) traced that to hold buffers that the
+FF session, which sees FF setup alone, put on nets shared with a crossing
+latch's path. The FF hold sessions now pass over every net with less than
+150 ps of setup slack at SS (commit b6a938c), and the repair sessions end
+at -15.7 ps, which the last session's sizing took to +5.1 ps (estimates).
+That session's detailed route spent 3 h 34 min in three whole-die sweeps
+that route only the ECO's 1,835 unwired nets, and had not ended when the
+session closed. No block after run 14 has been signed off, and the figures
+below remain run 14's.
 What stands open is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze

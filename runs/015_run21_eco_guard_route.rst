@@ -138,6 +138,8 @@ Iteration  Violations  Elapsed (min)
 0          8,493       78.5
 1          6,024       69.7
 2          5,993       66.1
+3          561         62.6
+4          218         29.2
 =========  ==========  =============
 
 The first three iterations kept every wired net in place and routed only
@@ -146,7 +148,8 @@ as long as a whole-die sweep of the block's own route (run 20: 69.7 and
 114.7 minutes for its first two). Every window is still set up and checked
 in that mode, whatever it holds to route. The count therefore fell little
 until the fourth iteration, which repairs markers as usual and started
-3 h 34 min after the route began.
+3 h 34 min after the route began. From there the count fell as in run 14's
+route (5,993, 561, 218).
 
 The session had to land before the route could end, and the router writes
 its database only at its end, so run 21 has no final database. The

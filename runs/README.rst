@@ -49,7 +49,7 @@ Run  Record                                 Stage                    WNS (ps)   
 20   ``014_run20_route_eco_dry.rst``        route, two sweeps        n/a             n/a       n/a        0         4,427   9,749       3,439
 20   ``014_run20_route_eco_dry.rst``        ECO repair sessions      -104.2 (est.)   n/a       +4.3       n/a       n/a     n/a         4,126
 21   ``015_run21_eco_guard_route.rst``      ECO repair sessions      -15.7 (est.)    -256      +4.3       n/a       n/a     n/a         4,131
-21   ``015_run21_eco_guard_route.rst``      ECO route, stopped       +5.1 (est.)     n/a       +11.0      n/a       DRCNOW  n/a         4,131
+21   ``015_run21_eco_guard_route.rst``      ECO route, stopped       +5.1 (est.)     n/a       +11.0      n/a       174     n/a         4,131
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

@@ -9,15 +9,17 @@ export LIB_DIR   := $(OUT_DIR)/lib
 export MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 export RTL_FILES ?= rtl/files.f
 export THREADS   := 3
-ROUTE_THREADS    := 12
+ROUTE_THREADS    := 14
 export TMPDIR    := /tmp
 
 # Runs repeat exactly only at a fixed thread count, so every stage is pinned
-# to THREADS, and detailed routing to ROUTE_THREADS. The detailed route of
-# this block takes about five hours at 12 threads, so the next block's stages
-# up to the route run beside it on the 15 cores, at 3 threads (run 23: from
-# synthesis to the repaired global-routed block in 1 h 50 min). The cores
-# themselves are left to the scheduler.
+# to THREADS, and detailed routing to ROUTE_THREADS. The stages up to the
+# route run at 3 threads, so that they can run beside a route (run 23: from
+# synthesis to the repaired global-routed block in 1 h 50 min). The detailed
+# route took about five hours at 12 threads (runs 18 to 22); since the ECO's
+# repairs moved ahead of it (run 23) it is the only route of a build and runs
+# alone, at 14 of the 15 cores. The cores themselves are left to the
+# scheduler.
 PIN      :=
 OPENROAD := $(PIN) openroad -no_init -exit
 STAMP    := scripts/stamp.sh

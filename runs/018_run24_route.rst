@@ -1,0 +1,105 @@
+=====================================================================
+Run 24: run 23's block rebuilt, and its detailed route stalled at 74
+=====================================================================
+
+1. Purpose
+==========
+
+Run 23 (``017_run23_latch_eco_grt.rst``) left a repaired global-routed block
+(``6_10_eco_sizing.odb``) for one detailed route to its end. That build
+folder was not on the machine at the start of this run, so run 24 rebuilt
+the block from synthesis in an empty folder with the flow of commit 00205c1,
+whose stamped files equal run 23's. That commit changes one thing, outside
+the stamps: the detailed route runs at 14 threads instead of 12, since the
+repair chain now runs ahead of it and the route is the only one of a build
+(``Makefile``, ``ROUTE_THREADS``). ``make eco_repair`` and then ``make gds``
+ran without a stop.
+
+2. Rebuild to the repaired global-routed block
+==============================================
+
+The stages from synthesis to ``6_10_eco_sizing.odb`` took 41 min 30 s at 3
+threads with nothing beside them (run 23: 1 h 50 min beside run 22's
+route), on a machine of the same kind (15 cores, 47 GB, read at 2.45 GHz).
+The run repeated run 23: 774,652 um of wire at global route, and the same
+ECO chain line for line (145 forwarded-clock stages removed, 12 cells
+resized and 9 flavour swaps at SS, 678 hold cells at FF in ``func`` and 41
+in ``shift``, setup -20.4 to +5.5 ps and hold +6.1 ps at SS in the last
+session; estimates). Run 23's record holds the figures at global route and
+the clock report there.
+
+3. Detailed route
+=================
+
+The router ran at 14 threads (``flow/route.tcl``, ``-drc_report_iter_step
+4``). Pin access took 1.5 minutes. The count after each iteration, with its
+time and the CPU time that the router reported for it:
+
+=========  ==========  =============  ========  ============================
+Iteration  Violations  Elapsed (min)  CPU (h)   Run 19, same stage (12 thr.)
+=========  ==========  =============  ========  ============================
+0          25,713      25.0           5.0       25,874 in 53 min
+1          4,347       39.3           7.3       4,427 in 103 min
+2          3,053       30.0           5.4       3,203 in 111 min
+3          332         23.7           3.1       not run
+4          147         12.4           0.9
+5          75          11.3           0.4
+6          74          25.8           0.5
+7          74          25.4           0.5
+=========  ==========  =============  ========  ============================
+
+The three whole-die sweeps took 1 h 34 min, against 4 h 27 min in run 19
+and 3 h 56 min in run 18 at 12 threads, with a peak of 28.3 GB. The
+thread count explains at most 14/12 of that; the rest was not measured,
+but this machine also reads a higher clock than the 2.0 GHz that runs 18
+and 19 recorded. A profile of the router in iteration 0 (``perf record``,
+45 s) put 22% of the time in the spacing-table lookup
+(``frLayer::getMinSpacingValue``) and the rest spread over the maze search,
+with nothing that points at one part of the design.
+
+From iteration 5 on, one window held the work: the load average fell to
+about 1, and iterations 6 and 7 each took 25 minutes on about one core and
+removed one marker between them. The route was still running in iteration
+8 when this record was written; section 5 gives how it ended.
+
+4. Where the markers lie
+========================
+
+The router's report after iteration 4 (``6_11_route_drc.rpt-4.rpt``) gives
+147 markers: metal spacing 62, end-of-line keep-out 54, shorts 17, cut
+spacing 8, end-of-line spacing 6, on M2 to M6 (M3 61, M4 42, M2 27). 137 of
+them lie in one 40 by 40 um square, x 140 to 180 um and y 20 to 60 um,
+beside channel 1's read-buffer macros (x 137 to 145 um), and 104 of the 147
+touch a clock net:
+
+- 46 touch a root net of a gated subtree of channel 1's open-row table
+  (``clknet_0_u_ch1.u_bank_seq.g_open_row[N].row_clk``). The 48 clock gates
+  of that table lie at x 145 to 161 um, y 15 to 54 um, and the tree builder
+  gives each of their root nets a non-default rule.
+- 58 touch another clock net, most of them the tree stage's balance nets
+  (``ck_balance*``) in the same square.
+
+On the repaired block the part of the square inside the die (x 140 to
+177.12 um, 1,485 um2, a strip of the macro column included) holds 4,270
+cells on 755 um2: 1,163 scan flops, 633 HB4 hold cells and 544 buffers. Of the block's nets, 965 carry a non-default rule from the
+tree builder (its default, a rule on each tree's root): 308 root nets of
+gated subtrees and 277 balance nets among them. Run 14's last markers
+also lay at the channel 1 array edge (18 of 55 after iteration 4 at x 140
+to 160 um, y 20 to 40 um).
+
+5. How the run ended
+====================
+
+Not yet known when this was written; see the run table.
+
+6. What follows
+===============
+
+The stall points at the clock wiring in channel 1's open-row square, not at
+the whole die. A variant of the flow builds the trees without the tree
+builder's non-default rules (``clock_tree_synthesis -apply_ndr none``) and
+was built beside this route to the repaired global-routed block (section
+7); its detailed route is the test, since global routing does not see
+the rules' spacing markers. The other lever is the open-row table's
+subtrees themselves: each gate of about 17 registers drives two leaf
+buffers behind its root net, and the leaf balance adds stages beside them.

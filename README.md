@@ -25,61 +25,35 @@ ir, equiv and rtl among them) and missed slack (setup -44.1 ps at SS, hold
 clocks and scan inputs, and crossings (`runs/010_run14_first_signoff.rst`).
 Crossings and gate-level simulation were then mended, and a second run on the
 same block gave SIGNOFF OPEN: 25 checks passed, with slack, clocks and
-electrical open. The flow now repairs the test nets and buffers those ports
-(run 16, `runs/011_run16_eco.rst`), and the ECO is one chain of repair
-sessions without routing and a single detailed route. The tree stage then
-kept the enable latches on the CK tree, took stronger last balance stages and
-stopped the sclk chains short (scratch run 17: setup -14.5 ps at global route
-against run 16's -31.5 ps, 4,019 hold cells against 5,264).
+electrical open.
 
-Run 18 (`runs/012_run18_clean_build.rst`) rebuilt the block from synthesis
-in an empty build folder with the flow of commit b18ab98, and repeated
-scratch run 17's global route to the last figure. Its detailed route on this
-machine was still in iteration 6 with 111 violations after five and a half
-hours at 12 threads (run 16 routed in 2 h 27 min), so it has no routed
-database. Of its 129 markers after the fourth iteration, 121 lay along the
-pin edge of one read-buffer macro, where the open-row table's registers and
-gated-clock buffers had filled the strip beside the pins. Run 19
-(`runs/013_run19_pin_strips.rst`) holds a 4-um strip along every macro's pin
-edge to 35% in global placement (commit b17d1e6), and was rebuilt from
-synthesis: at global route RB3's strip held 0.25 of cells against 0.78,
-setup was -0.3 ps (TNS -0.4 ps) against -14.5 ps, with 3,439 hold cells
-against 4,019 and no overflow. Its detailed route, at 12 threads, left 3,203 violations after
-the three whole-die sweeps (run 18: 2,814) in 4 h 27 min, and was stopped
-before the session's end, so it has no routed database either. Run 20
-(`runs/014_run20_route_eco_dry.rst`) found the forwarded clocks 582 to
-611 ps after their trees at global route, behind the tree builder's
-latency-balancing chains, which the ECO's clock step now trims. It splits
-the route across sessions (commit 5340181): `make route` stops after the
-two whole-die sweeps (4,427 markers, 3 h 04 min at 12 threads) and the
-ECO's last detailed route, which keeps the wires in place, repairs them.
-Its ECO repair sessions ran on that block (`make eco_repair`) and read
--104.2 ps of setup at SS after the hold sessions. Run 21
-(`runs/015_run21_eco_guard_route.rst`) traced that to hold buffers that the
-FF session, which sees FF setup alone, put on nets shared with a crossing
-latch's path. The FF hold sessions now pass over every net with less than
-150 ps of setup slack at SS (commit b6a938c), and the repair sessions end
-at -15.7 ps, which the last session's sizing took to +5.1 ps (estimates).
-That session's detailed route spent 3 h 34 min in three whole-die sweeps
-that route only the ECO's 1,835 unwired nets, and had not ended when the
-session closed. Run 22 (`runs/016_run22_route_flavour.rst`) repeated that
-session on the same database and thread count, and its route repeated run
-21's marker counts through its fifth iteration (218 markers after it) and
-went on to 56 after its sixth; it had not ended when the session closed, so it left
-no routed block. After the detailed route, the flow now ends with
-threshold-flavour swaps, which keep every wire (commit 3179dd5).
+Runs 16 to 22 (`runs/011_run16_eco.rst` to `runs/016_run22_route_flavour.rst`)
+brought the flow to its present form: the tree stage keeps the enable latches
+on the CK tree and trims the forwarded clocks' balance chains, global
+placement keeps a strip along every macro's pin edge at 35%, the ECO's repair
+sessions (clock, setup and electrical at SS, electrical at FF, hold at FF and
+SS in both modes with a guard on nets short of setup slack, slew, hold
+sizing) run on the global-routed block ahead of one detailed route, and
+threshold-flavour swaps that keep every wire follow the route. Only run 16's
+first detailed route ended (no violation, 2 h 27 min at 12 threads); its
+ECO's route and the routes of runs 18 to 22, up to five hours and more at 12
+threads, were stopped when their sessions ended, so none of those runs left
+a repaired routed block. Run 23
+(`runs/017_run23_latch_eco_grt.rst`) added a second crossing latch on the
+write path's token valid bit (commit 956efb0), which took the CK to DCLK skew
+at global route from 131.5 to 62.8 ps at SS, and ended the repair chain at
++5.5 ps of setup and +6.1 ps of hold at SS (estimates).
 
-Run 23 (`runs/017_run23_latch_eco_grt.rst`) is the next build, from
-synthesis, of the flow that main now holds: the ECO's repair chain runs on
-the global-routed block, ahead of one detailed route to its end, with an
-electrical session at FF as well as at SS, and the write path's token valid
-bit has a crossing latch for each of its two capture regions (commit 956efb0).
-At global route the CK to DCLK skew fell from 131.5 ps to 62.8 ps at SS, so
-every crossing pair is within the 80 ps of the specification there, and the
-chain ended at +5.5 ps of setup and +6.1 ps of hold at SS (estimates). Its
-stages up to the route ran at 3 threads beside run 22's route; its detailed
-route has not been run. No block after run 14 has been signed off, and the
-figures below remain run 14's.
+Run 24 (`runs/018_run24_route.rst`) rebuilt run 23's block from synthesis
+(41 minutes, the same figures) and routed it at 14 threads. The three
+whole-die sweeps took 1 h 34 min (run 19: 4 h 27 min), and the count fell
+to 75 after six iterations, but then held at 74 through two iterations of
+25 minutes each on about one core. 137 of the 147 markers after the fourth
+iteration lie in one square at channel 1's array edge, among the 48 clock
+gates of the open-row table, and 104 of them touch a clock net (46 a gated
+subtree's root net, which the tree builder gives a non-default rule). So run
+24 too has no routed block, and no block after run 14 has been signed off;
+the figures below remain run 14's.
 What stands open is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
@@ -142,7 +116,7 @@ RTL, and runs are the records in `runs/`.
 | Die area | at most 32,530 um2 | 31,371 um2 (177.12 um square) | run 9 floorplan |
 | Line and branch coverage | 90% | 100% and 100% | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
-| Size | about 44,000 cells at synthesis | 46,851 | `make synth`, `make unit_cells` |
+| Size | about 44,000 cells at synthesis | 46,800 (run 19: 46,851) | run 24 `make synth`; the plan's unit table, `make unit_cells` |
 
 `DIES_PER_CHANNEL` is 3. The plan's unit table gives each unit's measured
 count beside its estimate (`make unit_cells`).

@@ -60,7 +60,8 @@ $(STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/place.tcl constraints/func.sdc
 
 $(STAMPS)/cts: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/repair.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(STAMPS) && echo "$(CTS_NDR)" > $(STAMPS)/cts_ndr
+	@$(STAMP) $@ flow/common.tcl flow/cts.tcl flow/scan_order.tcl flow/repair.tcl constraints/func.sdc constraints/shift.sdc $(STAMPS)/cts_ndr
 
 $(STAMPS)/global_route: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/global_route.tcl constraints/func.sdc
@@ -123,8 +124,15 @@ $(OUT_DIR)/4_place.odb: $(OUT_DIR)/4_2_scan.odb $(STAMPS)/place
 REPAIR = REPAIR_CORNERS="$(1)" REPAIR_CHECK=$(2) REPAIR_IN=$(3) REPAIR_OUT=$(4) REPAIR_SDC=$(5) \
   $(OPENROAD) flow/repair.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
+# CTS_NDR names the tree builder's non-default rule strategy (-apply_ndr:
+# none, root_only, half, full); empty leaves the tool's default, a rule on
+# each tree's root net. Run 24's detailed route stalled among the open-row
+# table's gated roots, so a variant build (OUT_DIR=build/NAME CTS_NDR=none)
+# tests the trees without rules.
+CTS_NDR ?=
+
 $(OUT_DIR)/5_cts.odb: $(OUT_DIR)/4_place.odb $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl > $(OUT_DIR)/logs/5_1_cts_tree.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_1_cts_tree.log; exit 1)
+	CTS_NDR=$(CTS_NDR) $(OPENROAD) flow/cts.tcl > $(OUT_DIR)/logs/5_1_cts_tree.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_1_cts_tree.log; exit 1)
 	$(OPENROAD) flow/scan_order.tcl > $(OUT_DIR)/logs/5_1_cts_order.log 2>&1 || (tail -20 $(OUT_DIR)/logs/5_1_cts_order.log; exit 1)
 	$(call REPAIR,slow,setup,5_1_cts_order,5_2_cts_setup)
 	$(call REPAIR,fast,hold,5_2_cts_setup,5_3_cts_hold_fast)

@@ -233,10 +233,17 @@ puts "cts: [llength $sram_pins] SRAM clock pins set aside"
 # with the default clusters single leaves arrived up to 60 ps after their
 # neighbours, and the leaf balance below needed 328 delay stages on CK
 # instead of 39.
+# CTS_NDR, when set, names the non-default rule strategy; the tool's default
+# puts a rule on each tree's root net, which on this block is every gated
+# subtree's root (965 nets carried a rule in run 24's repaired block).
+set ndr_args {}
+if {[info exists ::env(CTS_NDR)] && $::env(CTS_NDR) ne ""} {
+  set ndr_args [list -apply_ndr $::env(CTS_NDR)]
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 30 -balance_levels
+  -sink_clustering_max_diameter 30 -balance_levels {*}$ndr_args
 
 # ------------------------------------------------------------------------------
 # Branches moved to the CK root

@@ -1,6 +1,6 @@
-=====================================================================
-Run 24: run 23's block rebuilt, and its detailed route stalled at 74
-=====================================================================
+=======================================================================
+Run 24: run 23's block rebuilt, and its detailed route stopped at 9
+=======================================================================
 
 1. Purpose
 ==========
@@ -13,7 +13,7 @@ whose stamped files equal run 23's. That commit changes one thing, outside
 the stamps: the detailed route runs at 14 threads instead of 12, since the
 repair chain now runs ahead of it and the route is the only one of a build
 (``Makefile``, ``ROUTE_THREADS``). ``make eco_repair`` and then ``make gds``
-ran without a stop.
+ran in this session.
 
 2. Rebuild to the repaired global-routed block
 ==============================================
@@ -21,11 +21,11 @@ ran without a stop.
 The stages from synthesis to ``6_10_eco_sizing.odb`` took 41 min 30 s at 3
 threads with nothing beside them (run 23: 1 h 50 min beside run 22's
 route), on a machine of the same kind (15 cores, 47 GB, read at 2.45 GHz).
-The run repeated run 23: 774,652 um of wire at global route, and the same
-ECO chain line for line (145 forwarded-clock stages removed, 12 cells
-resized and 9 flavour swaps at SS, 678 hold cells at FF in ``func`` and 41
-in ``shift``, setup -20.4 to +5.5 ps and hold +6.1 ps at SS in the last
-session; estimates). Run 23's record holds the figures at global route and
+The run repeated run 23 in every figure compared: 774,652 um of wire at
+global route, and in the ECO chain's summary 145 forwarded-clock stages
+removed, 12 cells resized and 9 flavour swaps at SS, 678 hold cells at FF
+in ``func`` and 41 in ``shift``, and setup -20.4 to +5.5 ps and hold +6.1
+ps at SS in the last session (estimates). Run 23's record holds the figures at global route and
 the clock report there.
 
 3. Detailed route
@@ -46,6 +46,9 @@ Iteration  Violations  Elapsed (min)  CPU (h)   Run 19, same stage (12 thr.)
 5          75          11.3           0.4
 6          74          25.8           0.5
 7          74          25.4           0.5
+8          9           52.3           9.4
+9          9           7.2            0.1
+10         9           5.2            0.1
 =========  ==========  =============  ========  ============================
 
 The three whole-die sweeps took 1 h 34 min, against 4 h 27 min in run 19
@@ -59,8 +62,10 @@ with nothing that points at one part of the design.
 
 From iteration 5 on, one window held the work: the load average fell to
 about 1, and iterations 6 and 7 each took 25 minutes on about one core and
-removed one marker between them. The route was still running in iteration
-8 when this record was written; section 5 gives how it ended.
+removed one marker between them. Iteration 8, the router's first on its
+stubborn tiles, took 52 minutes on most of the cores again and left 9;
+iterations 9 and 10 ran on one core and left 9 each. Section 5 gives how the route
+ended.
 
 4. Where the markers lie
 ========================
@@ -90,16 +95,48 @@ to 160 um, y 20 to 40 um).
 5. How the run ended
 ====================
 
-Not yet known when this was written; see the run table.
+The route was in iteration 11 (on stubborn tiles), still at 9 markers,
+when the session had to land, 4 h 30 min after the
+route's start. Every run of the session ends when it lands, so run 24 left
+no routed block, and the flavour stage, the GDS, the sign-off run, the
+clock report and the layout picture were not run on it. The router writes
+no report between its fourth-iteration steps, so where the last 9 markers
+lie was not read.
 
 6. What follows
 ===============
 
 The stall points at the clock wiring in channel 1's open-row square, not at
-the whole die. A variant of the flow builds the trees without the tree
-builder's non-default rules (``clock_tree_synthesis -apply_ndr none``) and
-was built beside this route to the repaired global-routed block (section
-7); its detailed route is the test, since global routing does not see
-the rules' spacing markers. The other lever is the open-row table's
+the whole die. Commit 92227fe adds a build option for the tree builder's
+non-default rules (``CTS_NDR``, empty by default, which leaves the tool's
+rule on each tree's root; the tree database of the default equals run 24's
+byte for byte). A variant without rules (``CTS_NDR=none``) is the next
+test, and its detailed route is the judge, since global routing does not
+see the rules' spacing markers. The other lever is the open-row table's
 subtrees themselves: each gate of about 17 registers drives two leaf
 buffers behind its root net, and the leaf balance adds stages beside them.
+
+7. A variant without the tree's rules, to the repaired global route
+===================================================================
+
+Beside the route, the flow was built from synthesis to the repaired
+global-routed block with the rules off (``-apply_ndr none``), in a folder of
+its own at 3 threads (48 minutes), from a working copy with the flag written
+into ``flow/cts.tcl``; ``CTS_NDR=none`` gives the same command, and its tree
+database differed from that copy's in 28 bytes (net numbering). Against run
+24, on the same parasitic estimates:
+
+===============================  ================  ================
+Figure                           Run 24            No rules
+===============================  ================  ================
+wire at global route (um)        774,652           772,139
+M5, M6, M7 use                   31.6, 30.7, 8.4%  30.3, 28.7, 7.5%
+overflow                         0                 0
+setup at SS, first ECO session   -12.2 ps          -14.3 ps
+hold cells added by the ECO      719               539
+setup, hold at SS after the ECO  +5.5, +6.1 ps     -3.0, +6.2 ps
+===============================  ================  ================
+
+The rules' double spacing shows only as upper-layer use at global route.
+The variant's detailed route was not run: the router's memory (28 GB)
+allows one route at a time on this machine, and run 24's held it.

@@ -1,5 +1,5 @@
 =======================================================================
-Run 24: run 23's block rebuilt, and its detailed route stopped at 9
+Run 24: run 23's block rebuilt, and its detailed route stopped at 1
 =======================================================================
 
 1. Purpose
@@ -49,6 +49,11 @@ Iteration  Violations  Elapsed (min)  CPU (h)   Run 19, same stage (12 thr.)
 8          9           52.3           9.4
 9          9           7.2            0.1
 10         9           5.2            0.1
+11         2           11.1           1.9
+12         1           1.1            0.0
+13         1           0.8            0.0
+14         1           8.7            1.4
+15         1           0.7            0.0
 =========  ==========  =============  ========  ============================
 
 The three whole-die sweeps took 1 h 34 min, against 4 h 27 min in run 19
@@ -64,7 +69,16 @@ From iteration 5 on, one window held the work: the load average fell to
 about 1, and iterations 6 and 7 each took 25 minutes on about one core and
 removed one marker between them. Iteration 8, the router's first on its
 stubborn tiles, took 52 minutes on most of the cores again and left 9;
-iterations 9 and 10 ran on one core and left 9 each. Section 5 gives how the route
+iterations 9 and 10 ran on one core and left 9 each, and iterations 11 to
+13 took the count to 2 and then 1, which iterations 14 and 15 left.
+
+Every one of the 9 markers after iteration 8 (``6_11_route_drc.rpt-8.rpt``)
+lies at x 161.6 to 163.4 um, y 37.8 to 39.5 um, and each has a root net of
+one of channel 1's open-row clock gates as one of its two sources
+(``clknet_0_u_ch1.u_bank_seq.g_open_row[N].row_clk``, N = 7, 26, 30, 35
+and 36), against a signal net or, once, VSS. The one marker after iteration
+12 is the last of these: metal spacing on M4 between VSS and the root net
+of gate 30, at x 163.3 um, y 37.8 um. Section 5 gives how the route
 ended.
 
 4. Where the markers lie
@@ -95,19 +109,21 @@ to 160 um, y 20 to 40 um).
 5. How the run ended
 ====================
 
-The route was in iteration 11 (on stubborn tiles), still at 9 markers,
-when the session had to land, 4 h 30 min after the
-route's start. Every run of the session ends when it lands, so run 24 left
-no routed block, and the flavour stage, the GDS, the sign-off run, the
-clock report and the layout picture were not run on it. The router writes
-no report between its fourth-iteration steps, so where the last 9 markers
-lie was not read.
+The route was in iteration 16 (on stubborn tiles), still at 1 marker,
+when the session had to land, 4 h 45 min after the route's start. Every run
+of the session ends when it lands, so run 24 left no routed block, and the
+flavour stage, the GDS, the sign-off run, the clock report and the layout
+picture were not run on it. The router writes its report every fourth
+iteration, and the last one read is iteration 12's.
 
 6. What follows
 ===============
 
 The stall points at the clock wiring in channel 1's open-row square, not at
-the whole die. Commit 92227fe adds a build option for the tree builder's
+the whole die. Runs 21 and 22 repeated one route marker for marker at a
+fixed thread count, so a second route of this block at 14 threads can be
+expected to reach the same marker after about 4 h 30 min.
+Commit 92227fe adds a build option for the tree builder's
 non-default rules (``CTS_NDR``, empty by default, which leaves the tool's
 rule on each tree's root; the tree database of the default equals run 24's
 byte for byte). A variant without rules (``CTS_NDR=none``) is the next

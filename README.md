@@ -49,13 +49,14 @@ Run 24 (`runs/018_run24_route.rst`) rebuilt run 23's block from synthesis
 whole-die sweeps took 1 h 34 min (run 19: 4 h 27 min), and the count fell
 to 75 after iteration 5, held at 74 through iterations 6 and 7 (25 minutes
 each on about one core), fell to 9 in iteration 8, the router's first pass on
-its stubborn tiles (52 minutes), and stayed at 9 through iterations 9 and
-10. 137 of the 147
+its stubborn tiles (52 minutes), stayed at 9 through iterations 9 and 10,
+and came to 1 after iteration 12, which iterations 13 to 15 left. 137 of the 147
 markers after the fourth iteration lie in one square at channel 1's array
 edge, among the 48 clock gates of the open-row table, and 104 of them touch
 a clock net (46 a gated subtree's root net, which the tree builder gives a
-non-default rule). The route was still running, in iteration 11, when the
-session had to land, so run 24 too has no routed block, and no
+non-default rule), and so do all 9 after iteration 8, among them the last:
+metal spacing on M4 between VSS and the root net of one of those gates. The
+route was still running, in iteration 16, when the session had to land, so run 24 too has no routed block, and no
 block after run 14 has been signed off; the figures below remain run 14's.
 A build option now sets the tree's rules (`CTS_NDR`, commit 92227fe) for a
 variant without them.

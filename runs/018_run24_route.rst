@@ -1,5 +1,5 @@
 =======================================================================
-Run 24: run 23's block rebuilt, and its detailed route stopped at 1
+Run 24: run 23's block rebuilt and routed to no violation
 =======================================================================
 
 1. Purpose
@@ -54,6 +54,7 @@ Iteration  Violations  Elapsed (min)  CPU (h)   Run 19, same stage (12 thr.)
 13         1           0.8            0.0
 14         1           8.7            1.4
 15         1           0.7            0.0
+16         0           8.7            1.4
 =========  ==========  =============  ========  ============================
 
 The three whole-die sweeps took 1 h 34 min, against 4 h 27 min in run 19
@@ -70,7 +71,8 @@ about 1, and iterations 6 and 7 each took 25 minutes on about one core and
 removed one marker between them. Iteration 8, the router's first on its
 stubborn tiles, took 52 minutes on most of the cores again and left 9;
 iterations 9 and 10 ran on one core and left 9 each, and iterations 11 to
-13 took the count to 2 and then 1, which iterations 14 and 15 left.
+13 took the count to 2 and then 1, which iterations 14 and 15 left and
+iteration 16 removed.
 
 Every one of the 9 markers after iteration 8 (``6_11_route_drc.rpt-8.rpt``)
 lies at x 161.6 to 163.4 um, y 37.8 to 39.5 um, and each has a root net of
@@ -109,21 +111,40 @@ to 160 um, y 20 to 40 um).
 5. How the run ended
 ====================
 
-The route was in iteration 16 (on stubborn tiles), still at 1 marker,
-when the session had to land, 4 h 45 min after the route's start. Every run
-of the session ends when it lands, so run 24 left no routed block, and the
-flavour stage, the GDS, the sign-off run, the clock report and the layout
-picture were not run on it. The router writes its report every fourth
-iteration, and the last one read is iteration 12's.
+The route ended with no violation after iteration 16, 4 h 48 min after
+its start (37.4 CPU hours): 663,520 um of wire and 702,785 vias. The stage
+then placed 315,836 filler cells and extracted the block, and the flavour
+stage (``flow/eco_flavour.tcl``) ran on the route's SPEF, from
+``build/odell_dsq/reports/6_flavour_summary.txt``:
+
+=========================  ======  =======================================
+Session                    Corner  Result (ps)
+=========================  ======  =======================================
+setup, ``func``            SS      setup -78.0 to -32.4, 694 cells to
+                                   SLVT; 62 paths under the margin hold
+                                   no LVT cell to swap
+slew, ``func``             FF, SS  19 slew pins at SS to 0, 4 cells to
+                                   SLVT; none at FF
+hold, ``func``             FF      -5.1, no swap back
+hold, ``shift``            FF      -2.5 to -1.1, 3 cells back to LVT
+hold, ``func``, ``shift``  SS      +4.7
+=========================  ======  =======================================
+
+So the repair chain's estimate of +5.5 ps at SS on global-route parasitics
+came to -78.0 ps on the routed block's own extraction, and the flavour
+swaps recover part of it. ``make gds`` wrote ``6_final.gds``, and the
+layout picture (``doc/figures/layout.png``, ``make layout_figure``) is now
+this block. The sign-off run was not made: the route ended 5 h 33 min into
+the session, which had to land within six hours. These figures are the
+flow's own, not sign-off's.
 
 6. What follows
 ===============
 
 The stall points at the clock wiring in channel 1's open-row square, not at
-the whole die. Runs 21 and 22 repeated one route marker for marker at a
-fixed thread count, so a second route of this block at 14 threads can be
-expected to reach the same marker after about 4 h 30 min.
-Commit 92227fe adds a build option for the tree builder's
+the whole die, and cost the route about 3 h after iteration 4. The routed
+block waits for ``make signoff``, and its setup miss of -32.4 ps at SS for a
+repair on the routed parasitics. Commit 92227fe adds a build option for the tree builder's
 non-default rules (``CTS_NDR``, empty by default, which leaves the tool's
 rule on each tree's root; the tree database of the default equals run 24's
 byte for byte). A variant without rules (``CTS_NDR=none``) is the next

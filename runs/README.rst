@@ -53,7 +53,7 @@ Run  Record                                 Stage                    WNS (ps)   
 22   ``016_run22_route_flavour.rst``        ECO route, stopped       +5.1 (est.)     n/a       +11.0      n/a       56      n/a         4,131
 23   ``017_run23_latch_eco_grt.rst``        global route             -18.8           -335      -17.1      0         n/a     9,750       3,346
 23   ``017_run23_latch_eco_grt.rst``        ECO on global route      +5.5 (est.)     n/a       +6.1       n/a       n/a     n/a         4,065
-24   ``018_run24_route.rst``                detailed route, stopped  n/a             n/a       n/a        0         1       n/a         4,065
+24   ``018_run24_route.rst``                route and flavour        -32.4 (flow)    n/a       -5.1 FF    0         0       n/a         4,065
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

@@ -13,10 +13,10 @@ SRAM pin or a divided clock gate captures passes a CK latch at the capturing
 end, so that netlist simulation without delays sees the same cycles as the
 silicon.
 
-![Routed layout of run 14](doc/figures/layout.png)
+![Routed layout of run 24](doc/figures/layout.png)
 
-The block is **not signed off**. The picture is run 14, the first routed
-block of the current design (open row, crossing latches, the 53% outline with
+The block is **not signed off**. The picture is run 24's routed block.
+Run 14 was the first routed block of the current design (open row, crossing latches, the 53% outline with
 S = 88.56 um): the flow of commit 80cd556 routed it in detail to no violation
 in nine iterations (3 h 05 min at 12 threads). Signed off as routed, with no
 ECO, it passed 20 of the checks that had reported (drc, lvs, routing, power,
@@ -54,10 +54,15 @@ and came to 1 after iteration 12, which iterations 13 to 15 left. 137 of the 147
 markers after the fourth iteration lie in one square at channel 1's array
 edge, among the 48 clock gates of the open-row table, and 104 of them touch
 a clock net (46 a gated subtree's root net, which the tree builder gives a
-non-default rule), and so do all 9 after iteration 8, among them the last:
-metal spacing on M4 between VSS and the root net of one of those gates. The
-route was still running, in iteration 16, when the session had to land, so run 24 too has no routed block, and no
-block after run 14 has been signed off; the figures below remain run 14's.
+non-default rule), and so do all 9 after iteration 8. Iteration 16 removed
+the last, and the route ended with no violation after 4 h 48 min (663,520 um
+of wire). On the routed block's own extraction setup at SS read -78.0 ps,
+against the repair chain's +5.5 ps on global-route parasitics; the flavour
+stage took it to -32.4 ps with 694 cells to SLVT, and left hold at -5.1 ps
+at FF in `func` and -1.1 ps in `shift` and no slew pin over the limit (the
+flow's own figures). `make gds` wrote the GDS, but the sign-off run was not
+made, since the route ended 5 h 33 min into the session. So no block after
+run 14 has been signed off, and the sign-off figures below remain run 14's.
 A build option now sets the tree's rules (`CTS_NDR`, commit 92227fe) for a
 variant without them.
 What stands open is listed in `signoff/pending` with its figure and cause.

@@ -130,6 +130,41 @@ hold, ``shift``            FF      -2.5 to -1.1, 3 cells back to LVT
 hold, ``func``, ``shift``  SS      +4.7
 =========================  ======  =======================================
 
+The worst path at SS after the flavour stage (``6_final.log``, -32.4 ps)
+runs from channel 1's read-path crossing latch
+``u_ch1.u_rd_path.g_macro[2].u_ck_latch.g_bit[1]`` (open at the CK fall,
+1,961.9 ps) through
+a BUFx24 with 126 loads (42.9 ps) and an AO21x1 that drives 8.6 fF to the
+pin (152.7 ps, 77.7 ps slew) into ``wdata_in[38]`` of RB2's macro
+(``u_ch1.u_rd_path.g_macro[2].u_rb.u_macro``, x 137 to 145 um, y 29 to 57
+um), beside the square where the route stalled. The next two paths end at
+the same macro from the same latch (-31.6 and -30.0 ps). The flavour stage
+only swaps threshold flavours and cannot size that AO21x1 up.
+
+``make clock_report`` on the final block with its SPEF (run with ``make -o
+build/odell_dsq/5_cts.odb``, since commit 92227fe changed the tree stage's
+stamp but not its tree), against the plan's figures:
+
+=============================  ============  ============
+Figure                         SS, run 24    FF, run 24
+=============================  ============  ============
+CK insertion (350 ps)          399.2         236.3
+DCLK insertion (420 ps)        461.8         259.7
+ACLK insertion (420 ps)        453.4         258.9
+CK spread (45 ps)              78.1          52.5
+DCLK spread (45 ps)            106.1         68.3
+ACLK spread (45 ps)            72.8          54.5
+worst crossing skew (80 ps)    52.9          40.7
+forwarded clocks from mean     -10.9 to      -12.2 to
+                               +34.3         +16.9
+=============================  ============  ============
+
+Every pair of register groups that exchange data across CK, DCLK and ACLK
+is within the specification's 80 ps at SS and FF, and each forwarded clock
+within 35 ps of its tree's mean. The insertion delays and the spreads
+within each tree miss the plan's budgets, as at global route (run 23), so
+the report fails with 11 figures missed at SS and 3 at FF.
+
 So the repair chain's estimate of +5.5 ps at SS on global-route parasitics
 came to -78.0 ps on the routed block's own extraction, and the flavour
 swaps recover part of it. ``make gds`` wrote ``6_final.gds``, and the

@@ -118,8 +118,8 @@ RTL, and runs are the records in `runs/`.
 | Divider phase over 20 switches | same phase after every restart | met on RTL, and on run 14's synthesised and final netlists | bench `divider`; run 14 `gatesim` |
 | Setup slack with OCV, every corner | 0 or better | -44.1 ps at SS in `func` (TNS -3.60 ns), routed with no ECO; met at TT, FF and in `shift` | run 14, `signoff` (commit 80cd556) |
 | Hold slack, every corner | 0 or better | -18.8 ps at SS, -14.7 ps at TT and -17.2 ps at FF in `func`, -15.2 ps at FF in `shift`, routed with no ECO | run 14, `signoff` (commit 80cd556) |
-| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | CK 406.2, DCLK 462.1, ACLK 462.2 ps | run 14 routed, `make clock_report` (commit 80cd556) |
-| Crossing skew, SS and FF | at most 80 ps | 78.7 ps at SS and 61.0 ps at FF worst (DCLK to ACLK), forwarded clocks within 56 ps of their mean | run 14 routed, `make clock_report` |
+| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | CK 399.2, DCLK 461.8, ACLK 453.4 ps | run 24 routed, `make clock_report` (flow of commit 00205c1) |
+| Crossing skew, SS and FF | at most 80 ps | 52.9 ps at SS (CK to DCLK) and 40.7 ps at FF (ACLK to DCLK) worst, forwarded clocks within 35 ps of their mean | run 24 routed, `make clock_report` |
 | Static IR drop at SS | at most 3% per rail | VDD 1.39%, VSS 1.20% | run 14, `signoff` `ir` |
 | Power per SRAM at 533 MHz | at least 1.5 mW | 2.75 to 2.79 mW (estimate, typical-only view) | run 14, `signoff` `power` |
 | SLVT share | at most 32% of cells | 0.5% | run 6, `make check_vt` |

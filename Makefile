@@ -24,7 +24,7 @@ STAMPS   := $(OUT_DIR)/stamps
 
 .PHONY: eco_repair
 .PHONY: cts global_route route final gds handoff check_handoff signoff sources clock_report check_final layout_figure
-.PHONY: bench fourstate model all synth floorplan pdn global_place place ci check_floorplan check_broken_chains early figure clean FORCE
+.PHONY: bench fourstate powerup model all synth floorplan pdn global_place place ci check_floorplan check_broken_chains early figure clean FORCE
 .PHONY: scan scan_sim scan_sim_final check_vt check_crossings ir_drop
 .DELETE_ON_ERROR:
 
@@ -333,7 +333,11 @@ bench:
 fourstate:
 	tests/fourstate/run.sh
 
-ci: bench fourstate check_crossings check_floorplan check_broken_chains early
+# Divider stop from random power-up states, a sweep of short Verilator runs
+powerup:
+	tests/powerup/run.sh
+
+ci: bench fourstate powerup check_crossings check_floorplan check_broken_chains early
 
 # The protocol models run outside CI, with Debian's rumur.
 model:
@@ -448,7 +452,7 @@ scan_sim_final: $(OUT_DIR)/6_final.odb
 # The run judges the block in OUT_DIR, so that a variant folder
 # (OUT_DIR=build/NAME) is signed off with its own checks in build/signoff/NAME.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS := clock_report check_final check_vt ir_drop scan_sim_final check_crossings fourstate
+SIGNOFF_CHECKS := clock_report check_final check_vt ir_drop scan_sim_final check_crossings fourstate powerup
 
 signoff: $(OUT_DIR)/6_final.gds sources
 	@status=0; \

@@ -356,10 +356,14 @@ the fifth edge of the domain's clock. A pulse of any length resets the domain.
 Most registers have synchronous resets, so CK and ROSC must run during a reset.
 The divider runs through the reset of any one domain. While ``ck_rst_n``,
 ``dclk_rst_n`` and ``aclk_rst_n`` are all 0, it runs for 24 CK after the last of
-the three falls, so that the DCLK and ACLK internal resets act on at least two
-of their own edges and every DCLK and ACLK output is idle, and then stops with
-DCLK and ACLK low. If any of the three rises within those 24 CK, the divider
-does not stop. It is released ahead of the DCLK and ACLK resets, and DCLK and
+the three falls, or after ``test_mode`` falls if that is later, so that the DCLK
+and ACLK internal resets act on at least two of their own edges and every DCLK
+and ACLK output is idle, and then stops with DCLK and ACLK low, at its next
+phase 3 (24 to 27 CK after that fall). If any of the three rises within those
+24 CK, the divider does not stop. After power-up it can
+stop earlier, and every DCLK and ACLK output is then 0 from the CK edge after
+the stop until the domain's reset has acted on two of its own edges after the
+release. It is released ahead of the DCLK and ACLK resets, and DCLK and
 ACLK rise on the first CK edge after its release, so the inputs may be released
 in any order and together. ``test_mode`` holds every internal reset inactive.
 

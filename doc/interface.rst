@@ -482,11 +482,16 @@ edge of its domain's clock after the input falls, and nothing from the third
 edge on. After the input rises, the first transfer taken is the one sampled at
 the fifth edge. The divider runs through the reset of any one domain. While
 ``ck_rst_n``, ``dclk_rst_n`` and ``aclk_rst_n`` are all 0, it runs for 24 CK
-after the last of the three falls, so that the DCLK and ACLK internal resets act
-on at least two of their own edges and every DCLK and ACLK output is idle, and
-only then stops with DCLK and ACLK low. If any of the three rises within those
-24 CK, the divider does not stop. The divider's reset is released ahead of the
-DCLK and ACLK resets. While ``test_mode`` is 1 every internal reset is inactive.
+after the last of the three falls, or after ``test_mode`` falls if that is
+later, so that the DCLK and ACLK internal resets act on at least two of their
+own edges and every DCLK and ACLK output is idle, and only then stops with DCLK
+and ACLK low, at its next phase 3 (24 to 27 CK after that fall). If any of the
+three rises within those 24 CK, the divider does not stop. The count starts from the power-up state of its registers, so after
+power-up the divider can stop earlier. Every DCLK and ACLK output is therefore 0
+from the first CK edge after each stop until its domain's reset has acted on two
+of its own edges after the release. The divider's reset is released ahead of
+the DCLK and ACLK resets. While ``test_mode`` is 1 every internal reset is
+inactive.
 
 7.2 One domain in reset
 -----------------------

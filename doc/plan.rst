@@ -299,15 +299,31 @@ a gate after the retiming registers holds every internal reset inactive.
 
 Most registers have synchronous resets, so the clocks must run during a reset.
 The divider therefore runs through the reset of any one domain. While
-``ck_rst_n``, ``dclk_rst_n`` and ``aclk_rst_n`` are all 0, its own reset is
-asserted 24 CK (six ACLK periods) after the last of the three falls, and it is
-released through its CK synchronizer when any of them rises. In those 24 CK the
-DCLK and ACLK internal resets act on at least two of their own edges, so every
-DCLK and ACLK output is idle before DCLK and ACLK stop low, and the two domains
-start every restart in reset. If any of the three rises within the 24 CK, the
-divider does not stop. The DCLK and ACLK synchronizers see their first edges
-only once the divider runs, so their internal resets are held for four of their
-own edges after the divider starts. Every DCLK and ACLK register is thus reset
+``ck_rst_n``, ``dclk_rst_n`` and ``aclk_rst_n`` are all 0, DCLK and ACLK stop
+low at the divider's next phase 3 once 24 CK (six ACLK periods) have passed
+since the last of the three fell, the divider's own reset follows 4 CK after
+the 24th, and it is released through its CK synchronizer when any of them
+rises. In those 24 CK the DCLK and ACLK internal resets act on at least two of
+their own edges, so every DCLK and ACLK output is idle before
+DCLK and ACLK stop low, and the two domains start every restart in reset. If any
+of the three rises within the 24 CK, the divider does not stop.
+
+The 24 CK are counted by a 28-stage line on CK whose stages alternate, with no
+functional reset. ``test_mode`` clears the line asynchronously, because the
+scan clock would otherwise fill it with the stop pattern while test mode holds
+the domain resets off, so the count starts again when ``test_mode`` falls.
+From power-up the line holds an unknown state, and the divider can stop before
+the DCLK and ACLK domains have been reset. A flag in each of those domains
+covers that case. It is cleared from the CK edge after every stop, and it
+forces every DCLK and ACLK output of its domain to 0 until the domain's
+synchronizer and both retiming registers read released, which comes after its
+internal reset has acted on two of its own edges. The line and the flags have
+asynchronous clears and are kept out of scan, and ``test_mode`` masks the
+flags.
+
+The DCLK and ACLK synchronizers see their first edges only once the divider
+runs, so their internal resets are held for four of their own edges after the
+divider starts. Every DCLK and ACLK register is thus reset
 by its own clock after power-up, whatever order the three inputs are released
 in.
 

@@ -23,6 +23,8 @@ module dsq_channel #(
   input  logic              aclk_sees_ck_rst,
   input  logic              aclk_sees_dclk_rst,
   input  logic              rosc_rst,
+  input  logic              dclk_hold_idle,
+  input  logic              aclk_hold_idle,
   input  logic [1:0]        edge_phase,
   output logic              park_ready,
   output logic              command_seen,
@@ -343,7 +345,10 @@ module dsq_channel #(
   logic [511:0] r0_data;
   logic [1:0]   r0_valid;
   logic         read_late;
+  logic [255:0] rd_data_q;
+  logic [17:0]  rd_parity_q;
   logic         rd_valid_q;
+  logic         rd_phase_q;
 
   dsq_rd_path u_rd_path (
     .clk            (dclk_clk),
@@ -360,19 +365,38 @@ module dsq_channel #(
     .launch_mrr     (launch_mrr),
     .launch_value   (launch_value),
     .launch_phase   (launch_phase),
-    .rd_data        (rd_data),
-    .rd_parity      (rd_parity),
+    .rd_data        (rd_data_q),
+    .rd_parity      (rd_parity_q),
     .rd_valid       (rd_valid_q),
-    .rd_phase       (rd_phase),
+    .rd_phase       (rd_phase_q),
     .late_event     (read_late),
     .busy           (read_busy)
   );
 
-  assign rd_valid = rd_valid_q & ~test_mode;
+  assign rd_data   = rd_data_q & {256{~dclk_hold_idle}};
+  assign rd_parity = rd_parity_q & {18{~dclk_hold_idle}};
+  assign rd_valid  = rd_valid_q & ~dclk_hold_idle & ~test_mode;
+  assign rd_phase  = rd_phase_q & ~dclk_hold_idle;
 
   // ==========================================================================
   // Array interface
   // ==========================================================================
+
+  logic [3:0]   arr_cmd_valid_q;
+  logic [11:0]  arr_cmd_op_q;
+  logic [3:0]   arr_cmd_ap_q;
+  logic [7:0]   arr_cmd_die_q;
+  logic [15:0]  arr_cmd_bank_q;
+  logic [63:0]  arr_cmd_addr_q;
+  logic [23:0]  arr_cmd_col_q;
+  logic [1:0]   arr_wcmd_valid_q;
+  logic [1:0]   arr_wcmd_ap_q;
+  logic [3:0]   arr_wcmd_die_q;
+  logic [7:0]   arr_wcmd_bank_q;
+  logic [11:0]  arr_wcmd_col_q;
+  logic [31:0]  arr_wcmd_row_q;
+  logic [511:0] arr_wdata_q;
+  logic [63:0]  arr_wmask_q;
 
   dsq_array_if u_array_if (
     .clk            (aclk_clk),
@@ -397,27 +421,44 @@ module dsq_channel #(
     .slot1_data     (slot1_data),
     .slot1_mask     (slot1_mask),
     .slot1_tag      (slot1_tag),
-    .arr_cmd_valid  (arr_cmd_valid),
-    .arr_cmd_op     (arr_cmd_op),
-    .arr_cmd_ap     (arr_cmd_ap),
-    .arr_cmd_die    (arr_cmd_die),
-    .arr_cmd_bank   (arr_cmd_bank),
-    .arr_cmd_addr   (arr_cmd_addr),
-    .arr_cmd_col    (arr_cmd_col),
-    .arr_wcmd_valid (arr_wcmd_valid),
-    .arr_wcmd_ap    (arr_wcmd_ap),
-    .arr_wcmd_die   (arr_wcmd_die),
-    .arr_wcmd_bank  (arr_wcmd_bank),
-    .arr_wcmd_col   (arr_wcmd_col),
-    .arr_wcmd_row   (arr_wcmd_row),
-    .arr_wdata      (arr_wdata),
-    .arr_wmask      (arr_wmask),
+    .arr_cmd_valid  (arr_cmd_valid_q),
+    .arr_cmd_op     (arr_cmd_op_q),
+    .arr_cmd_ap     (arr_cmd_ap_q),
+    .arr_cmd_die    (arr_cmd_die_q),
+    .arr_cmd_bank   (arr_cmd_bank_q),
+    .arr_cmd_addr   (arr_cmd_addr_q),
+    .arr_cmd_col    (arr_cmd_col_q),
+    .arr_wcmd_valid (arr_wcmd_valid_q),
+    .arr_wcmd_ap    (arr_wcmd_ap_q),
+    .arr_wcmd_die   (arr_wcmd_die_q),
+    .arr_wcmd_bank  (arr_wcmd_bank_q),
+    .arr_wcmd_col   (arr_wcmd_col_q),
+    .arr_wcmd_row   (arr_wcmd_row_q),
+    .arr_wdata      (arr_wdata_q),
+    .arr_wmask      (arr_wmask_q),
     .arr_rdata      (arr_rdata),
     .arr_rvalid     (arr_rvalid),
     .r0_data        (r0_data),
     .r0_valid       (r0_valid),
     .busy           (array_busy)
   );
+
+  // Ports idle after a divider stop
+  assign arr_cmd_valid  = arr_cmd_valid_q & {4{~aclk_hold_idle}};
+  assign arr_cmd_op     = arr_cmd_op_q & {12{~aclk_hold_idle}};
+  assign arr_cmd_ap     = arr_cmd_ap_q & {4{~aclk_hold_idle}};
+  assign arr_cmd_die    = arr_cmd_die_q & {8{~aclk_hold_idle}};
+  assign arr_cmd_bank   = arr_cmd_bank_q & {16{~aclk_hold_idle}};
+  assign arr_cmd_addr   = arr_cmd_addr_q & {64{~aclk_hold_idle}};
+  assign arr_cmd_col    = arr_cmd_col_q & {24{~aclk_hold_idle}};
+  assign arr_wcmd_valid = arr_wcmd_valid_q & {2{~aclk_hold_idle}};
+  assign arr_wcmd_ap    = arr_wcmd_ap_q & {2{~aclk_hold_idle}};
+  assign arr_wcmd_die   = arr_wcmd_die_q & {4{~aclk_hold_idle}};
+  assign arr_wcmd_bank  = arr_wcmd_bank_q & {8{~aclk_hold_idle}};
+  assign arr_wcmd_col   = arr_wcmd_col_q & {12{~aclk_hold_idle}};
+  assign arr_wcmd_row   = arr_wcmd_row_q & {32{~aclk_hold_idle}};
+  assign arr_wdata      = arr_wdata_q & {512{~aclk_hold_idle}};
+  assign arr_wmask      = arr_wmask_q & {64{~aclk_hold_idle}};
 
   // ==========================================================================
   // Status events

@@ -17,6 +17,8 @@ module dsq_rstgen (
   output logic divider_rst_n,
   output logic divider_stop,
   output logic divider_wake,
+  output logic dclk_hold_idle,
+  output logic aclk_hold_idle,
 
   output logic ck_rst,
   output logic ck_sees_dclk_rst,
@@ -80,30 +82,44 @@ module dsq_rstgen (
   // the divider runs on for 24 CK after all three inputs are asserted (four
   // ACLK edges and the wake-up from park) and then holds at phase 3. The
   // asynchronous reset follows four CK later, once the hold has settled, so
-  // that it never cuts a clock pulse. Each stage of the line inverts, so the
-  // stop pattern alternates and a power-up state of all ones or all zeros
-  // cannot stop the divider before the domains have been reset.
+  // that it never cuts a clock pulse. Each stage of the line inverts, and test
+  // mode clears the line to its running pattern, because sclk would otherwise
+  // fill it with the stop pattern while test mode holds the domain resets off.
+  // Odd stages are stored inverted, so that the clear gives that pattern.
   localparam int HOLD_EDGES = 24;
   localparam int STOP_EDGES = 28;
 
   logic [STOP_EDGES-1:0] stop_line;
+  logic [STOP_EDGES-1:0] stop_next;
   logic [STOP_EDGES-1:0] stop_pattern;
   logic                  stop_settled;
 
-  always_ff @(posedge ck_clk) begin
-    stop_line <= {~stop_line[STOP_EDGES-2:0], ~divider_sync_n};
-  end
+  assign stop_next = {~stop_line[STOP_EDGES-2:0], ~divider_sync_n};
 
-  for (genvar i = 0; i < STOP_EDGES; i++) begin : g_stop_pattern
+  for (genvar i = 0; i < STOP_EDGES; i++) begin : g_stop_line
+    localparam bit INVERT = (i % 2) == 1;
+    logic stored;
+
+    dsq_clear_flop u_stage (
+      .clk     (ck_clk),
+      .clear_n (~test_mode),
+      .d       (stop_next[i] ^ INVERT),
+      .q       (stored)
+    );
+
+    assign stop_line[i]    = stored ^ INVERT;
     assign stop_pattern[i] = (i % 2) == 0;
   end
 
   assign divider_stop = (stop_line[HOLD_EDGES-1:0] == stop_pattern[HOLD_EDGES-1:0]) &
                         ~divider_sync_n & ~test_mode;
 
-  always_ff @(posedge ck_clk) begin
-    stop_settled <= (stop_line == stop_pattern) & ~divider_sync_n;
-  end
+  dsq_clear_flop u_stop_settled (
+    .clk     (ck_clk),
+    .clear_n (~test_mode),
+    .d       ((stop_line == stop_pattern) & ~divider_sync_n),
+    .q       (stop_settled)
+  );
 
   assign divider_rst_n = divider_sync_n | ~stop_settled | test_mode;
 
@@ -183,6 +199,48 @@ module dsq_rstgen (
     aclk_sees_ck_rst   <= aclk_ck_rst_latched;
     aclk_sees_dclk_rst <= dclk_rst;
   end
+
+  // ==========================================================================
+  // Port hold after a divider stop
+  // ==========================================================================
+
+  // From power-up the stop line holds whatever it started with, so the
+  // divider can stop before the DCLK and ACLK domains have taken their reset.
+  // Every stop therefore clears these flags from the CK edge after it, and a
+  // domain's ports stay idle until its synchronizer and both retiming
+  // registers read released, which follows two edges of its internal reset.
+  // The stop view is cleared with the synchronizer's release, so that the
+  // flags are free one CK ahead of the first DCLK and ACLK edges.
+  logic stop_held;
+  logic hold_clear_n;
+  logic dclk_ports_live;
+  logic aclk_ports_live;
+
+  dsq_clear_flop u_stop_held (
+    .clk     (ck_clk),
+    .clear_n (~divider_sync_n & ~test_mode),
+    .d       (divider_stop),
+    .q       (stop_held)
+  );
+
+  assign hold_clear_n = divider_rst_n & ~stop_held;
+
+  dsq_clear_flop u_dclk_live (
+    .clk     (dclk_clk),
+    .clear_n (hold_clear_n),
+    .d       (dclk_ports_live | (dclk_sync_n & dclk_retime1 & dclk_retime2)),
+    .q       (dclk_ports_live)
+  );
+
+  dsq_clear_flop u_aclk_live (
+    .clk     (aclk_clk),
+    .clear_n (hold_clear_n),
+    .d       (aclk_ports_live | (aclk_sync_n & aclk_retime1 & aclk_retime2)),
+    .q       (aclk_ports_live)
+  );
+
+  assign dclk_hold_idle = ~dclk_ports_live & ~test_mode;
+  assign aclk_hold_idle = ~aclk_ports_live & ~test_mode;
 
   // ==========================================================================
   // Divider wake-up

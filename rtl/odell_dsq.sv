@@ -102,6 +102,8 @@ module odell_dsq #(
   logic       divider_rst_n;
   logic       divider_stop;
   logic       divider_wake;
+  logic       dclk_hold_idle;
+  logic       aclk_hold_idle;
   logic       ck_rst;
   logic       ck_sees_dclk_rst;
   logic       ck_sees_aclk_rst;
@@ -147,6 +149,8 @@ module odell_dsq #(
     .divider_rst_n       (divider_rst_n),
     .divider_stop        (divider_stop),
     .divider_wake        (divider_wake),
+    .dclk_hold_idle      (dclk_hold_idle),
+    .aclk_hold_idle      (aclk_hold_idle),
     .ck_rst              (ck_rst),
     .ck_sees_dclk_rst    (ck_sees_dclk_rst),
     .ck_sees_aclk_rst    (ck_sees_aclk_rst),
@@ -187,6 +191,8 @@ module odell_dsq #(
     .aclk_sees_ck_rst    (aclk_sees_ck_rst),
     .aclk_sees_dclk_rst  (aclk_sees_dclk_rst),
     .rosc_rst            (rosc_rst),
+    .dclk_hold_idle      (dclk_hold_idle),
+    .aclk_hold_idle      (aclk_hold_idle),
     .edge_phase          (edge_phase),
     .park_ready          (park_ready[0]),
     .command_seen        (command_seen[0]),
@@ -248,6 +254,8 @@ module odell_dsq #(
     .aclk_sees_ck_rst    (aclk_sees_ck_rst),
     .aclk_sees_dclk_rst  (aclk_sees_dclk_rst),
     .rosc_rst            (rosc_rst),
+    .dclk_hold_idle      (dclk_hold_idle),
+    .aclk_hold_idle      (aclk_hold_idle),
     .edge_phase          (edge_phase),
     .park_ready          (park_ready[1]),
     .command_seen        (command_seen[1]),

@@ -201,6 +201,9 @@ module odell_dsq_tb;
   string idle_when;
   int    idle_misses [2];
 
+  // Pins driven by a scan sequence, not by the CK loop
+  bit  scan_stimulus;
+
   // CK stop requests
   bit  stop_request;
   bit  stop_high;
@@ -600,6 +603,7 @@ module odell_dsq_tb;
     bit [2:0]  die_mask = dies == 0 ? 3'b111 : 3'((1 << dies) - 1);
 
     allow_after_step[(n - 1) & 15] = models_ready && ref_model[0].allow_stop && ref_model[1].allow_stop;
+    if (scan_stimulus) return;
 
     for (int ch = 0; ch < 2; ch++) begin
       longint key = longint'(n) * 2 + ch;
@@ -1815,9 +1819,6 @@ module odell_dsq_tb;
   task automatic full_reset_episode(bit power_up_case);
     int guard = 0;
     int fall_edge;
-    int rise_edge;
-    int taken;
-    int last_refused;
     int n;
 
     if (!power_up_case) begin
@@ -1887,6 +1888,17 @@ module odell_dsq_tb;
       srf_clear_edge[ch] = fall_edge;
     end
     wait_edge(fall_edge + 40);
+    full_reset_release();
+  endtask
+
+  // Release of all four resets, then the divider, the first commands,
+  // PREab, STATUS after the read quiet time and traffic
+  task automatic full_reset_release();
+    int guard = 0;
+    int rise_edge;
+    int taken;
+    int last_refused;
+    int n;
 
     // Release, then wait for the divider
     ck_rst_n = 1;
@@ -1934,6 +1946,173 @@ module odell_dsq_tb;
     stream(200, 50, 10, 20, 0);
     gen_stop_all();
     wait_quiet();
+  endtask
+
+  // Test mode entered in traffic with all four resets asserted, scan shift
+  // and capture of random pins for the given number of SCLK periods, then
+  // test mode left with the resets still asserted. The DCLK and ACLK
+  // domains take their resets only once the divider runs, so the divider
+  // must run for 24 CK from the fall of test_mode and then stop low, and
+  // every DCLK and ACLK port must be idle from the fourth edge of its clock
+  // until the first edges after the release.
+  task automatic test_mode_reset_episode(int shift_periods);
+    int guard = 0;
+    int entry_edge;
+    int exit_edge;
+    int first_dclk = -1;
+    int first_aclk = -1;
+    int last_dclk = -1;
+    int last_aclk = -1;
+    int last_high;
+    int stop_edge;
+    bit dclk_before = 0;
+    bit aclk_before = 0;
+    bit srf_checking_before [2] = '{srf_checking[0], srf_checking[1]};
+
+    // Reads and writes on both channels
+    for (int ch = 0; ch < 2; ch++) gen_ap_pct[ch] = 0;
+    stream(150, 50, 10, 20, 0);
+    while (!(rd_valid[0] && arr_cmd_valid[0] != 0 && arr_wcmd_valid[0] != 0 && rd_valid[1] && aclk_out[0]) && guard < 400) begin
+      @(sampled);
+      guard++;
+    end
+    if (guard >= 400) fail("stimulus: the ports never had read words, a row command and a write slot together");
+
+    // Everything in flight is lost in test mode and the reset
+    gen_mode[0] = 0;
+    gen_mode[1] = 0;
+    entry_edge = edge_n;
+    models_ready = 0;
+    divider_checks = 0;
+    divider_known = 0;
+    parked = 0;
+    restart_at = -1;
+    idle_dclk_from = 1000000000;
+    idle_aclk_from = 1000000000;
+    for (int ch = 0; ch < 2; ch++) begin
+      gen_act2_valid[ch] = 0;
+      ref_model[ch].full_reset_fall(entry_edge, entry_edge + 1, entry_edge + 1);
+      ref_model[ch].ignore_cmds = 1;
+      ref_model[ch].refuse_from = entry_edge;
+      ref_model[ch].refuse_to = 1000000000;
+      srf_clear_edge[ch] = entry_edge;
+      srf_checking[ch] = 0;
+      core[ch].pending.delete();
+      arrival[ch].delete();
+    end
+
+    // Scan captures random pins into registers that no reset holds, so the
+    // queue assertions stay off until the domain resets have acted, 32 CK
+    // after test mode falls.
+    $assertoff;
+    scan_stimulus = 1;
+
+    // test_mode changes only while CK is low, since the clock multiplexers
+    // would otherwise give the CK tree an extra edge
+    #(period_ns * 0.4);
+    test_mode = 1;
+    #(period_ns * 0.1);
+    ck_rst_n = 0;
+    dclk_rst_n = 0;
+    aclk_rst_n = 0;
+    rosc_rst_n = 0;
+
+    // Shift and capture
+    repeat (shift_periods) begin
+      bit [31:0] word = {16'(urand(65536)), 16'(urand(65536))};
+      scan_en = urand(2);
+      scan_in = {16'(urand(65536)), 16'(urand(65536))};
+      for (int ch = 0; ch < 2; ch++) begin
+        ca[ch] = 14'(urand(16384));
+        cs[ch] = 3'(urand(8));
+        wr_valid[ch] = urand(2);
+        wr_data[ch] = {8{word}};
+        wr_mask[ch] = word ^ 32'(urand(65536));
+        wr_parity[ch] = 18'(urand(262144));
+        arr_rvalid[ch] = 2'(urand(4));
+        arr_rdata[ch] = {16{word ^ 32'(ch)}};
+      end
+      #(5.0);
+      sclk = 1;
+      #(0.01);
+      check_test_mode_outputs("with the resets asserted");
+      #(4.99);
+      sclk = 0;
+    end
+
+    // Leave test mode with CK low and the resets held
+    scan_en = 0;
+    scan_in = '0;
+    for (int ch = 0; ch < 2; ch++) begin
+      ca[ch] = '0;
+      cs[ch] = '0;
+      wr_valid[ch] = 0;
+      wr_data[ch] = '0;
+      wr_mask[ch] = '0;
+      wr_parity[ch] = '0;
+      arr_rvalid[ch] = '0;
+      arr_rdata[ch] = '0;
+    end
+    @(sampled);
+    #(period_ns * (0.3 + 0.05 * urand(8)));
+    test_mode = 0;
+    scan_stimulus = 0;
+    exit_edge = edge_n;
+    last_high = exit_edge;
+    idle_when = $sformatf("test_mode fell after edge %0d", exit_edge);
+    idle_base = exit_edge;
+    idle_dclk_to = 1000000000;
+    idle_aclk_to = 1000000000;
+    idle_misses[0] = 0;
+    idle_misses[1] = 0;
+
+    // Divider edges after the fall, and the idle windows from the fourth
+    // edge of each clock, or where that edge would be at the latest
+    while (edge_n < exit_edge + 100) begin
+      bit dclk_rise;
+      bit aclk_rise;
+      @(sampled);
+      dclk_rise = dclk_out[0] && !dclk_before;
+      aclk_rise = aclk_out[0] && !aclk_before;
+      dclk_before = dclk_out[0];
+      aclk_before = aclk_out[0];
+      if (dclk_out[0] || aclk_out[0]) last_high = edge_n;
+      if (dclk_rise) begin
+        if (first_dclk < 0) begin
+          first_dclk = edge_n;
+          idle_dclk_from = edge_n + 6;
+        end else if (edge_n != last_dclk + 2)
+          fail($sformatf("DCLK rose %0d CK after its last rise, after test_mode fell after edge %0d", edge_n - last_dclk, exit_edge));
+        last_dclk = edge_n;
+      end
+      if (aclk_rise) begin
+        if (first_aclk < 0) begin
+          first_aclk = edge_n;
+          idle_aclk_from = edge_n + 12;
+        end else if (edge_n != last_aclk + 4)
+          fail($sformatf("ACLK rose %0d CK after its last rise, after test_mode fell after edge %0d", edge_n - last_aclk, exit_edge));
+        last_aclk = edge_n;
+      end
+      if (first_dclk < 0 && edge_n == exit_edge + 2) idle_dclk_from = exit_edge + 8;
+      if (first_aclk < 0 && edge_n == exit_edge + 4) idle_aclk_from = exit_edge + 16;
+      if (edge_n == exit_edge + 32) $asserton;
+    end
+
+    // Running for 24 CK, then stopped low up to the release
+    stop_edge = last_high + 1;
+    if (first_aclk < 0 || first_aclk > exit_edge + 4)
+      fail($sformatf("DCLK and ACLK did not run after test_mode fell after edge %0d with the resets held", exit_edge));
+    else if (stop_edge < exit_edge + 24 || stop_edge > exit_edge + 27)
+      fail($sformatf("DCLK and ACLK stopped low from edge %0d, %0d CK after test_mode fell, not 24 to 27",
+                     stop_edge, stop_edge - exit_edge));
+    $display("BENCH INFO test mode left after edge %0d with the resets held (%0d SCLK periods): DCLK rose first at %0d, ACLK at %0d, stopped low from %0d",
+             exit_edge, shift_periods, first_dclk, first_aclk, stop_edge);
+
+    // Release as after any full reset, with the models judging again
+    models_ready = 1;
+    full_reset_release();
+    srf_checking[0] = srf_checking_before[0];
+    srf_checking[1] = srf_checking_before[1];
   endtask
 
   task automatic rosc_reset_episode();
@@ -2013,6 +2192,13 @@ module odell_dsq_tb;
     gen_stop_all();
     rosc_reset_episode();
     stream(200, 50, 10, 20, 0);
+
+    // Test mode left with the four resets held, after short and long scans
+    gen_stop_all();
+    wait_quiet();
+    test_mode_reset_episode(30);
+    test_mode_reset_episode(300);
+    for (int i = 0; i < 4; i++) test_mode_reset_episode(30 + urand(271));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -94,6 +94,7 @@ module fourstate_tb;
   bit judge_rosc = 0;
   bit idle_dclk  = 0;
   bit idle_aclk  = 0;
+  bit clocks_low = 0;
 
   integer unknown_count = 0;
   integer busy_count = 0;
@@ -139,6 +140,7 @@ module fourstate_tb;
       note(judge_rosc && $isunknown(srf_toggle[ch]), "arr_srf_toggle", ch, 0);
       note(judge_ck && $isunknown(dclk_out[ch]), "dclk_out", ch, 0);
       note(judge_ck && $isunknown(aclk_out[ch]), "aclk_out", ch, 0);
+      note(clocks_low && {dclk_out[ch], aclk_out[ch]} !== 2'b0, "forwarded_clocks", ch, 1);
 
       // Idle means known and 0, data and masks included
       note(idle_dclk && {rd_valid[ch], rd_phase[ch]} !== 2'b0, "read_control", ch, 1);
@@ -197,9 +199,48 @@ module fourstate_tb;
   integer fall_edge;
   bit     stimulus_ok = 1;
 
+  integer divider_reset_edge = -1;
+  integer power_up_release;
+
   initial begin
-    // Power-up reset with every clock running
-    #(40.0);
+    // Power-up reset with every clock running. The divider runs from an
+    // unknown state until its stop line has filled, about 29 CK, and its
+    // own reset then takes both forwarded clocks to a known 0. From the
+    // next CK edge the port flags hold every DCLK and ACLK port at 0,
+    // through the release, until the domain's reset has acted.
+    judging = 1;
+
+    // With +reset_edge the four resets start high and fall before the first
+    // CK edge, so that every synchronizer sees its asserting edge
+    if ($test$plusargs("reset_edge")) begin
+      {ck_rst_n, dclk_rst_n, aclk_rst_n, rosc_rst_n} = 4'hf;
+      #(0.2);
+      {ck_rst_n, dclk_rst_n, aclk_rst_n, rosc_rst_n} = 4'h0;
+    end
+
+    while (divider_reset_edge < 0 && edge_count < 32) begin
+      @(negedge ck);
+      if ({dclk_out[0], aclk_out[0], dclk_out[1], aclk_out[1]} === 4'b0) divider_reset_edge = edge_count;
+    end
+    if (divider_reset_edge < 0)
+      $display("FOURSTATE FAIL: DCLK and ACLK not stopped low by edge %0d of the power-up reset", edge_count);
+    else begin
+      @(posedge ck);
+      clocks_low = 1;
+      idle_dclk = 1;
+      idle_aclk = 1;
+    end
+    #(40.0 - $realtime);
+    clocks_low = 0;
+    power_up_release = edge_count;
+
+    // Without an asserting edge the synchronizers stay unknown in this
+    // simulator, and so do the port flags after the release. The ports are
+    // then judged idle up to the release only.
+    if (!$test$plusargs("reset_edge")) begin
+      idle_dclk = 0;
+      idle_aclk = 0;
+    end
     ck_rst_n = 1;
     dclk_rst_n = 1;
     aclk_rst_n = 1;
@@ -228,6 +269,9 @@ module fourstate_tb;
     word_edge = last_aclk_edge + 48;
     mrr_edge = word_edge - 33;
     preab_edge = word_edge - 7;
+    wait (edge_count == mrr_edge - 1);
+    idle_dclk = 0;
+    idle_aclk = 0;
     wait (edge_count == word_edge);
     @(negedge ck);
     if (rd_valid[0] !== 1'b1 || cmd_valid[0] !== 4'b0001) begin
@@ -254,14 +298,15 @@ module fourstate_tb;
     aclk_rst_n = 1;
     repeat (200) @(posedge ck);
 
-    if (unknown_count == 0 && busy_count == 0 && stimulus_ok)
-      $display("FOURSTATE PASS: every control output known from each clock's fourth edge after the power-up release, and the DCLK and ACLK ports idle through a full reset at edge %0d and after it, in %0d CK cycles",
-               fall_edge, samples);
+    if (unknown_count == 0 && busy_count == 0 && stimulus_ok && divider_reset_edge >= 0)
+      $display("FOURSTATE PASS: DCLK and ACLK stopped low at edge %0d of the power-up reset and their ports idle from the next edge to %0sthe release at edge %0d, every control output known from each clock's fourth edge after the release, and the DCLK and ACLK ports idle through a full reset at edge %0d and after it, in %0d CK cycles",
+               divider_reset_edge, $test$plusargs("reset_edge") ? "the first command after " : "",
+               power_up_release, fall_edge, samples);
     else begin
       if (unknown_count > 0)
         $display("FOURSTATE FAIL: %0d unknown control output samples, first at%s", unknown_count, unknown_names);
       if (busy_count > 0)
-        $display("FOURSTATE FAIL: %0d samples of a DCLK or ACLK port not idle after the full reset at edge %0d, first at%s",
+        $display("FOURSTATE FAIL: %0d samples of a DCLK or ACLK port or a forwarded clock not idle in the power-up reset or after the full reset at edge %0d, first at%s",
                  busy_count, fall_edge, busy_names);
       if (!stimulus_ok) $display("FOURSTATE FAIL: stimulus did not place the read word and the slot");
     end

@@ -23,15 +23,23 @@ if ! iverilog -g2012 -s fourstate_tb -o "$out/fourstate.vvp" $sources \
   exit 1
 fi
 
-timeout 600 vvp -n "$out/fourstate.vvp" > "$out/run.log" 2>&1
-status=$?
-verdict=$(grep -E '^FOURSTATE (PASS|FAIL)' "$out/run.log" | tail -n 1)
-if [ $status -ne 0 ] || [ -z "$verdict" ]; then
-  echo "FOURSTATE FAIL: simulation ended without a verdict (exit $status), see $out/run.log"
-  exit 1
-fi
-echo "$verdict"
-case "$verdict" in
-  "FOURSTATE PASS"*) exit 0 ;;
-  *) exit 1 ;;
-esac
+# Resets low from time 0, then resets that fall before the first CK edge
+status=0
+for variant in time_zero reset_edge; do
+  plusarg=""
+  [ "$variant" = reset_edge ] && plusarg="+reset_edge"
+  timeout 600 vvp -n "$out/fourstate.vvp" $plusarg > "$out/run_$variant.log" 2>&1
+  run_status=$?
+  verdict=$(grep -E '^FOURSTATE (PASS|FAIL)' "$out/run_$variant.log" | tail -n 1)
+  if [ $run_status -ne 0 ] || [ -z "$verdict" ]; then
+    echo "FOURSTATE FAIL: $variant simulation ended without a verdict (exit $run_status), see $out/run_$variant.log"
+    status=1
+    continue
+  fi
+  grep -E '^FOURSTATE FAIL' "$out/run_$variant.log" | sed "s/^FOURSTATE FAIL:/FOURSTATE FAIL: $variant,/"
+  case "$verdict" in
+    "FOURSTATE PASS"*) echo "$verdict" | sed "s/^FOURSTATE PASS:/FOURSTATE PASS: $variant,/" ;;
+    *) status=1 ;;
+  esac
+done
+exit $status

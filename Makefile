@@ -217,13 +217,12 @@ FLAVOUR = FLAVOUR_CORNER=$(1) FLAVOUR_SDC=constraints/$(2).sdc FLAVOUR_STEP=$(3)
 # routed block with the route's own parasitics: a guard session at SS, hold
 # buffers at FF in both modes to a margin of ECO_ROUTED_HOLD_MARGIN ps, and a
 # detailed route of the nets that lost their wires (flow/eco.tcl, steps
-# guard, hold and route), and hold at SS in the shift mode. The shift
-# sessions set the port budgets again as sign-off does (ECO_PORT_BUDGETS).
+# guard, hold and route), and hold at SS in the shift mode.
 # Setup swaps on the rerouted nets and their hold checks follow, as after
 # the route. Run 25's route of the whole block took 14 minutes.
 ECO_ROUTED_HOLD_MARGIN ?= 2
 ECO_ROUTED = ECO_CORNERS="$(1)" ECO_STEPS="$(2)" ECO_IN=$(3) ECO_OUT=$(4) ECO_SDC=$(5) ECO_GUARD=$(6) \
-  ECO_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_PORT_BUDGETS=1 ECO_SPEF=6_11_route THREADS=$(ROUTE_THREADS) \
+  ECO_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) ECO_SPEF=6_11_route THREADS=$(ROUTE_THREADS) \
   $(OPENROAD) flow/eco.tcl > $(OUT_DIR)/logs/$(4).log 2>&1 || (tail -20 $(OUT_DIR)/logs/$(4).log; exit 1)
 
 ifeq ($(ECO_MODE),none)

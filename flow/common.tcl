@@ -208,3 +208,19 @@ proc hold_scan_enable_at_flops {} {
   set_case_analysis 1 $enables
   puts "shift mode: scan_en held at [llength $enables] scan flop enables"
 }
+
+# The shift SDC sets the port budgets from the mean sclk arrival at the
+# registers, and with scan_en held at its port the gated registers drop out
+# of that mean. Once the enable is held at the flops and the parasitics are
+# in place, the budgets are set again as sign-off sets them. Without this
+# the flow's budgets were 28 ps later than sign-off's, and 549 port hold
+# misses at FF reached sign-off (run 26).
+proc shift_port_budgets {} {
+  set outside [at_mean_arrival sclk]
+  set data_inputs [get_ports * -filter "direction == input && name != sclk"]
+  set_input_delay  {*}$outside -max 4000 $data_inputs
+  set_input_delay  {*}$outside -min 0    $data_inputs
+  set_output_delay {*}$outside -max 4000 [all_outputs]
+  set_output_delay {*}$outside -min 0    [all_outputs]
+  puts "shift mode: port budgets set from the mean sclk arrival"
+}

@@ -94,6 +94,7 @@ puts "cts: divider flops [lmap flop $divider_flops {$flop getName}]"
 
 # Cells between a divider flop and its multiplexer are clock cells, which
 # synthesis left at the smallest size.
+set root_cells [concat [list $ck_mux $dclk_mux $aclk_mux] $divider_flops]
 foreach mux [list $dclk_mux $aclk_mux] {
   set driver [[[$mux findITerm A1] getNet] getFirstOutput]
   while {[[$driver getInst] findITerm CLK] eq "NULL"} {
@@ -101,8 +102,26 @@ foreach mux [list $dclk_mux $aclk_mux] {
     if {[string match INVx1_* [[$inst getMaster] getName]]} {
       replace_cell [$inst getName] INVx4_ASAP7_75t_L
     }
+    lappend root_cells $inst
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
   }
+}
+set port_driver [[[$ck_mux findITerm A1] getNet] getFirstOutput]
+if {$port_driver ne "NULL" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+  lappend root_cells [$port_driver getInst]
+}
+
+# Every cell from the clock ports to the tree roots is SLVT. In LVT the path
+# from CK to the DCLK multiplexer took 330 ps at SS (run 26), most of the
+# DCLK and ACLK insertion delay.
+proc slvt {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+    replace_cell [$inst getName] $twin
+  }
+}
+foreach inst $root_cells {
+  slvt $inst
 }
 
 # ------------------------------------------------------------------------------
@@ -193,12 +212,12 @@ puts "cts: [dict size $crossing] crossing CK registers, [dict size $cross_gates]
 # The crossing branch gets a root of its own, moved to the CK root once the
 # trees are built. Its cell is kept out of the tree's buffer list, because
 # the tree builder skips a net that already holds one of its own buffers.
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$ck_root getName]] \
-  -load_pins $cross_loads -buffer_name ck_cross_root -net_name ck_cross
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$ck_root getName]] \
+  -load_pins $cross_loads -location [centre [list [$ck_mux findITerm Y]]] -buffer_name ck_cross_root -net_name ck_cross
 set cross_root [[[[sta::sta_to_db_pin [lindex $cross_loads 0]] getNet] getFirstOutput] getInst]
 
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$ck_root getName]] \
-  -load_pins $latch_loads -buffer_name ck_latch_root -net_name ck_latch
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$ck_root getName]] \
+  -load_pins $latch_loads -location [centre [list [$ck_mux findITerm Y]]] -buffer_name ck_latch_root -net_name ck_latch
 set latch_root [[[[sta::sta_to_db_pin [lindex $latch_loads 0]] getNet] getFirstOutput] getInst]
 puts "cts: [llength $latch_loads] crossing latches on a branch of their own"
 
@@ -240,10 +259,19 @@ set ndr_args {}
 if {[info exists ::env(CTS_NDR)] && $::env(CTS_NDR) ne ""} {
   set ndr_args [list -apply_ndr $::env(CTS_NDR)]
 }
+# The tree is built in SLVT, and its clock gates follow. With LVT buffers
+# the CK registers clocked about 440 ps after the port at SS (run 26), 90 ps
+# over the 350 ps asked for.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 30 -balance_levels {*}$ndr_args
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    slvt $inst
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Branches moved to the CK root
@@ -257,7 +285,7 @@ foreach iterm [list [$cross_root findITerm A] [$latch_root findITerm A] {*}[lmap
 # The test multiplexer would drive the divider flops over the long root wire
 # with a slow edge, so they get a buffer of their own beside them.
 set divider_pins [lmap flop $divider_flops {get_pins [$flop getName]/CLK}]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$ck_root getName]] -load_pins $divider_pins \
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$ck_root getName]] -load_pins $divider_pins \
   -location [centre [lmap flop $divider_flops {$flop findITerm CLK}]] \
   -buffer_name divider_clock_buffer -net_name divider_clock
 set divider_buffer [[[[lindex $divider_flops 0] findITerm CLK] getNet] getFirstOutput]
@@ -431,7 +459,7 @@ dict for {gate pins} $input_registers {
   if {[llength [lsort -unique $pins]] < 16} {
     continue
   }
-  replace_cell [$gate getName] ICGx4_ASAP7_75t_L
+  replace_cell [$gate getName] ICGx4_ASAP7_75t_SL
   set root [root_above $gate]
   set clock_pin [$gate findITerm CLK]
   set leaf [$clock_pin getNet]
@@ -447,12 +475,15 @@ dict for {gate pins} $input_registers {
   foreach pin [all_registers -clock_pins] {
     if {[gate_above $pin] eq $gate} {
       dict set input_pins [get_full_name $pin] 1
+      dict lappend input_groups [$root getName] $pin
     }
   }
 }
+set input_roots {}
 dict for {root pins} $moved_gates {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $root] -load_pins [sta_pins $pins] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $root] -load_pins [sta_pins $pins] \
     -location [centre $pins] -buffer_name input_gate_root -net_name input_gates
+  dict set input_roots $root [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
   puts "cts: [llength $pins] input capture gates moved to a root buffer on $root"
 }
 puts "cts: [dict size $input_pins] input registers below them"
@@ -472,7 +503,7 @@ foreach iterm $sram_pins {
 
 # The test multiplexer is an AO22x2, too weak for the long wires to both
 # arms, so one strong buffer beside it drives them.
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$dclk_root getName]] \
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$dclk_root getName]] \
   -load_pins [sta_pins $sram_pins] -location [centre [list [$dclk_mux findITerm Y]]] \
   -buffer_name dclk_sram_root -net_name dclk_sram
 set sram_root [[[[lindex $sram_pins 0] getNet] getFirstOutput] getInst]
@@ -485,7 +516,7 @@ foreach channel {ch0 ch1} {
       lappend arm $iterm
     }
   }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[output_net $sram_root] getName]] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [[output_net $sram_root] getName]] \
     -load_pins [sta_pins $arm] -location [centre $arm] \
     -buffer_name dclk_sram_${channel}_buffer -net_name dclk_sram_$channel
   lappend sram_roots [[[lindex $arm 0] getNet] getFirstOutput]
@@ -494,11 +525,36 @@ foreach channel {ch0 ch1} {
     dict lappend macros [$iterm getInst] $iterm
   }
   dict for {macro pins} $macros {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[lindex $pins 0] getNet] getName]] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [[[lindex $pins 0] getNet] getName]] \
       -load_pins [sta_pins $pins] -location [centre $pins] \
       -buffer_name dclk_sram_leaf_buffer -net_name dclk_sram_leaf
   }
 }
+
+# ------------------------------------------------------------------------------
+# Root drivers
+# ------------------------------------------------------------------------------
+
+# Each test multiplexer drove its root net of 13 to 18 fF with a 115 ps edge
+# at SS, which cost about 70 ps at the multiplexer and its first loads, so a
+# BUFx24 beside it takes over the tree. The branches that their own chains
+# place stay on the multiplexer, and the root chains below go in ahead of the
+# driver, where each stage drives one input.
+proc drive_root {mux name keep} {
+  set net [output_net $mux]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[lsearch -exact $keep [[sta::sta_to_db_pin $pin] getInst]] < 0} {
+      lappend loads $pin
+    }
+  }
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $loads \
+    -location [centre [list [$mux findITerm Y]]] -buffer_name ${name}_root_driver -net_name ${name}_root
+}
+
+drive_root $ck_mux ck [list $cross_root $latch_root $divider_buffer]
+drive_root $dclk_mux dclk [list $sram_root]
+drive_root $aclk_mux aclk {}
 
 # ------------------------------------------------------------------------------
 # Root delay chains
@@ -543,8 +599,11 @@ proc lengthen {root keep pins target name} {
           lappend loads $pin
         }
       }
+      # The stage next to a branch's loads drives their long wires: a BUFx2
+      # there added 60 ps and a slow edge to the SRAM branch.
+      set cell [expr {[llength $loads] > 1 ? "BUFx12f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
       lassign [[$root getFirstOutput] getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$root getName]] -load_pins $loads \
+      insert_buffer -buffer_cell $cell -net [get_nets [$root getName]] -load_pins $loads \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
         -buffer_name ${name}_delay_buffer -net_name ${name}_delay
       incr stage
@@ -663,7 +722,10 @@ balance $aclk_pins aclk
 # A chain can only add delay. Where a tree is already later than its target,
 # the trees that exchange data with it follow it instead: DCLK and ACLK meet
 # each other, and the crossing branch sits midway between CK and them.
-set ck_mean   [lengthen $ck_root [list $cross_root $latch_root $divider_buffer] $ck_pins 350 ck]
+# The CK chain aims 10 ps over the CK target, because the mean over this
+# tree's registers ran 10 ps over the mean of the CK registers that exchange
+# no data with DCLK or ACLK, by which the target is judged.
+set ck_mean   [lengthen $ck_root [list $cross_root $latch_root $divider_buffer] $ck_pins 360 ck]
 set dclk_mean [lengthen $dclk_root [list $sram_root] $dclk_pins 420 dclk]
 set aclk_mean [lengthen [output_net $aclk_mux] {} $aclk_pins [expr {max(420.0, $dclk_mean)}] aclk]
 if {$aclk_mean > $dclk_mean + 15.0} {
@@ -671,6 +733,15 @@ if {$aclk_mean > $dclk_mean + 15.0} {
 }
 set cross_target [expr {max(385.0, ($ck_mean + ($dclk_mean + $aclk_mean) / 2.0) / 2.0)}]
 lengthen [output_net $cross_root] {} $cross_pins $cross_target ck_cross
+
+# The input capture gates sit on their tree's root, which clocked their
+# registers about 50 ps ahead of the rest of the tree. Each gets a chain up
+# to 10 ps before its tree's mean, which keeps a hold margin against the
+# input budgets and brings the tree's spread in.
+dict for {root buffer} $input_roots {
+  set tree_mean [expr {$root eq [[output_net $dclk_mux] getName] ? $dclk_mean : $aclk_mean}]
+  lengthen [output_net $buffer] {} [dict get $input_groups $root] [expr {$tree_mean - 10.0}] input_$root
+}
 
 # The SRAMs need 50 ps of hold on every input, so their branch is aimed 40 ps
 # before the DCLK registers, which would meet most of that without hold

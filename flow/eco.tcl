@@ -90,19 +90,8 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
-# The shift mode's port budgets follow the mean sclk arrival at the
-# registers. Read with scan_en held at its port, the clock gates pass no
-# edge, the gated registers drop out of that mean, and the budgets come out
-# 28 ps later than sign-off's (run 26: port hold misses at FF that no shift
-# session saw). On the routed block they are set again once the enable is
-# held at the flops instead (ECO_PORT_BUDGETS=1).
-if {[file tail $sdc] eq "shift.sdc" && [info exists ::env(ECO_PORT_BUDGETS)] && $::env(ECO_PORT_BUDGETS) eq "1"} {
-  set outside [at_mean_arrival sclk]
-  set data_inputs [get_ports * -filter "direction == input && name != sclk"]
-  set_input_delay  {*}$outside -max 4000 $data_inputs
-  set_input_delay  {*}$outside -min 0    $data_inputs
-  set_output_delay {*}$outside -max 4000 [all_outputs]
-  set_output_delay {*}$outside -min 0    [all_outputs]
+if {[file tail $sdc] eq "shift.sdc"} {
+  shift_port_budgets
 }
 puts "eco: $::env(ECO_OUT): steps $steps at $corners with [file tail $sdc], views and SPEF read in [expr {[clock seconds] - $start}] s"
 

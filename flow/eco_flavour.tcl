@@ -44,6 +44,9 @@ if {![file exists $spef]} {
   error "eco_flavour: $spef is missing"
 }
 read_spef -corner $corners $spef
+if {[file tail $sdc] eq "shift.sdc"} {
+  shift_port_budgets
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -31,6 +31,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+if {[file tail $sdc] eq "shift.sdc"} {
+  shift_port_budgets
+}
 switch $::env(REPAIR_CHECK) {
   setup {
     if {[file tail $sdc] ne "func.sdc"} {

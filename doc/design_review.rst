@@ -73,10 +73,12 @@ are listed in the following table.
        domains.
      - serious
      - The divider runs through the reset of any one domain, stops only once
-       all three CK-derived resets have been asserted for 24 CK, so that the
-       DCLK and ACLK domains take their resets first, and is released ahead of
-       the DCLK and ACLK resets.
-     - ``tests/fourstate/run.sh``, ``resets``
+       all three CK-derived resets have been asserted for 24 CK, counted again
+       from the fall of ``test_mode``, so that the DCLK and ACLK domains take
+       their resets first, and is released ahead of the DCLK and ACLK resets.
+       A stop from the power-up state holds the DCLK and ACLK ports at 0 until
+       their domains have been reset.
+     - ``tests/fourstate/run.sh``, ``resets``, ``tests/powerup/run.sh``
    * - DR-07
      - Every latency is fixed in cycles, so at 3,200 Mbps the path from RD to the
        PHY port is far longer in nanoseconds than at 8,533 Mbps. A read latency

@@ -210,7 +210,8 @@ module dsq_rstgen (
   // domain's ports stay idle until its synchronizer and both retiming
   // registers read released, which follows two edges of its internal reset.
   // The stop view is cleared with the synchronizer's release, so that the
-  // flags are free one CK ahead of the first DCLK and ACLK edges.
+  // flags are free half a CK ahead of the first DCLK and ACLK edges, behind
+  // the CK latches that every CK signal into those domains passes.
   logic stop_held;
   logic hold_clear_n;
   logic dclk_ports_live;
@@ -225,16 +226,31 @@ module dsq_rstgen (
 
   assign hold_clear_n = divider_rst_n & ~stop_held;
 
+  logic dclk_hold_clear_n;
+  logic aclk_hold_clear_n;
+
+  dsq_ck_latch u_ck_latch_dclk_hold (
+    .clk (ck_clk),
+    .d   (hold_clear_n),
+    .q   (dclk_hold_clear_n)
+  );
+
+  dsq_ck_latch u_ck_latch_aclk_hold (
+    .clk (ck_clk),
+    .d   (hold_clear_n),
+    .q   (aclk_hold_clear_n)
+  );
+
   dsq_clear_flop u_dclk_live (
     .clk     (dclk_clk),
-    .clear_n (hold_clear_n),
+    .clear_n (dclk_hold_clear_n),
     .d       (dclk_ports_live | (dclk_sync_n & dclk_retime1 & dclk_retime2)),
     .q       (dclk_ports_live)
   );
 
   dsq_clear_flop u_aclk_live (
     .clk     (aclk_clk),
-    .clear_n (hold_clear_n),
+    .clear_n (aclk_hold_clear_n),
     .d       (aclk_ports_live | (aclk_sync_n & aclk_retime1 & aclk_retime2)),
     .q       (aclk_ports_live)
   );

@@ -722,10 +722,12 @@ balance $aclk_pins aclk
 # A chain can only add delay. Where a tree is already later than its target,
 # the trees that exchange data with it follow it instead: DCLK and ACLK meet
 # each other, and the crossing branch sits midway between CK and them.
-# The CK chain aims 10 ps over the CK target, because the mean over this
-# tree's registers ran 10 ps over the mean of the CK registers that exchange
-# no data with DCLK or ACLK, by which the target is judged.
-set ck_mean   [lengthen $ck_root [list $cross_root $latch_root $divider_buffer] $ck_pins 360 ck]
+# The CK chain aims 20 ps over the CK target. The mean over this tree's
+# registers ran 10 ps over that of the CK registers that exchange no data with
+# DCLK or ACLK, by which the target is judged, and the crossing branch came
+# out 15 ps later routed than estimated here, which left the CK registers
+# 80.2 ps apart across both branches at SS with a 360 ps aim (run 30).
+set ck_mean   [lengthen $ck_root [list $cross_root $latch_root $divider_buffer] $ck_pins 370 ck]
 set dclk_mean [lengthen $dclk_root [list $sram_root] $dclk_pins 420 dclk]
 set aclk_mean [lengthen [output_net $aclk_mux] {} $aclk_pins [expr {max(420.0, $dclk_mean)}] aclk]
 if {$aclk_mean > $dclk_mean + 15.0} {
@@ -743,11 +745,13 @@ dict for {root buffer} $input_roots {
   lengthen [output_net $buffer] {} [dict get $input_groups $root] [expr {$tree_mean - 10.0}] input_$root
 }
 
-# The SRAMs need 50 ps of hold on every input, so their branch is aimed 40 ps
-# before the DCLK registers, which would meet most of that without hold
-# buffers. Their inputs have most of a DCLK period of setup to give. A chain
-# only adds delay, so a branch already later stays as it is.
-lengthen [output_net $sram_root] {} $sram_clock_pins [expr {$dclk_mean - 40.0}] dclk_sram
+# The SRAMs need 50 ps of hold on every input, so their branch is aimed 20 ps
+# before the DCLK registers, which meets part of that without hold buffers.
+# Their inputs have most of a DCLK period of setup to give. Aimed 40 ps
+# before, the SRAMs set the DCLK domain's skew: 97.9 ps at SS and 87.1 ps at
+# FF with the registers (run 30). A chain only adds delay, so a branch already
+# later stays as it is.
+lengthen [output_net $sram_root] {} $sram_clock_pins [expr {$dclk_mean - 20.0}] dclk_sram
 lengthen [output_net $latch_root] {} $latch_loads [expr {$dclk_mean - 40.0}] ck_latch
 
 # ------------------------------------------------------------------------------

@@ -495,7 +495,13 @@ if {$steps ne "none" && [llength $repairs] > 0} {
         if {[file tail $sdc] ne "func.sdc"} {
           error "electrical repair runs with the functional constraints only"
         }
-        repair_design_test_nets
+        # A fifth of margin on slew and capacitance: run 30's routed block had
+        # scan-in hops at 372 ps of slew at SS and scan enable pins at 324 ps
+        # at FF, against 320 ps, that this repair had passed on the global
+        # route's parasitics.
+        unset_case_analysis [get_ports {test_mode scan_en}]
+        repair_design -slew_margin 20 -cap_margin 20
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
       }
       slew {
         split_slow_nets

@@ -689,24 +689,24 @@ the crossing latches, and about 500 um2 for the row carried by every write. At
 53% that gives S = 89.64 um. The goal on the die area is at most 32,530 um2, the
 die of 180.36 um square that one row pair more gives. The measured area can
 thus grow about 1.7% over the plan before S passes the goal. The planned
-outline and the one that ``make floorplan`` gives at commit 9b6a96e are
+outline and the one that ``make floorplan`` gives at commit 2bd87d4 are
 compared in the following table. The built cell area includes the 679 port
 buffers that the floorplan stage inserts before it measures.
 
 ============================================  ==============  ==============
 Quantity                                      Planned         Built
 ============================================  ==============  ==============
-standard cells after scan                     8,577 um2       8,220.2 um2
+standard cells after scan                     8,577 um2       8,546.5 um2
 macros                                        4,213 um2       4,213.4 um2
-S                                             89.64 um        88.56 um
-row pairs in S                                166             164
-utilization on the L                          53.1%           52.8%
-die side                                      179.28 um       177.12 um
-die area                                      32,141 um2      31,371 um2
+S                                             89.64 um        89.64 um
+row pairs in S                                166             166
+utilization on the L                          53.1%           53.0%
+die side                                      179.28 um       179.28 um
+die area                                      32,141 um2      32,141 um2
 ============================================  ==============  ==============
 
-The measured area is 2.8% below the plan, the built die 3.6% below the goal, and
-the utilization within half a point of 53%.
+The measured area is 0.4% below the plan, so the built die is the planned one,
+1.2% below the goal, and the utilization within half a point of 53%.
 
 10.2 Arms and bands
 -------------------
@@ -741,7 +741,7 @@ Channel  Arrangement                        Along the array edge                
          MY R0 MY                                                                = 53.1 um
 =======  =================================  ===================================  ==================
 
-Channel 0's two rows take 56 um of its 88.56-um arm and leave about 32.6 um
+Channel 0's two rows take 56 um of its 89.64-um arm and leave about 33.6 um
 for the PHY and slot bands. Channel 1's columns stand across its arm and leave
 about 35.5 um. The arms thus have floorplans of their own, and the band depths are
 checked at placement.
@@ -780,8 +780,8 @@ Pins use one track in three on their layers. The technology LEF routes M4 and M6
 horizontally and M5 and M7 vertically, at pitches of 48 nm (M4, M5) and 64 nm
 (M6, M7), so the horizontal edges take M5 and M7 and the vertical edges M4 and
 M6. The pin plan per edge is given in the following table, with the edge
-lengths of the first plan's S of 87 um. The built S of 88.56 um lengthens every
-edge by 1.8% and so only adds tracks.
+lengths of the first plan's S of 87 um. The built S of 89.64 um lengthens every
+edge by 3.0% and so only adds tracks.
 
 ====================  ======  ==================================  =======  ==============================  =====
 Edge                  Length  Pins                                Layers   Tracks at one in three          Use
@@ -807,7 +807,7 @@ notch, and the pin script finds the ports by name.
 
 The insertion delay targets are 350 ps for CK and 420 ps for DCLK and ACLK at
 SS, to match the clock arrival at the PHY and the TSV drivers. The trees of a
-177.12-um die are shorter than that, so each root carries a delay chain sized after
+179.28-um die are shorter than that, so each root carries a delay chain sized after
 clock tree synthesis. The trees are given in the following table.
 
 ===================  ===========================  =========  ======  ======================================
@@ -827,8 +827,19 @@ both targets, which leaves 45 ps for each tree's own spread. Transfers from DCLK
 or ACLK into the crossing branch lose those 35 ps of setup, which leaves 875 ps
 of the 938-ps window after uncertainty.
 
-At FF the buffer delays shrink to about 0.57 of their SS values (``BUFx4`` in
-the LVT tables), so the 35-ps offset becomes about 20 ps. CK to DCLK and CK to
+The trees are built from SLVT buffers, and their clock gates and every cell
+from the clock ports to the roots are SLVT. In LVT the path from CK to the DCLK
+multiplexer alone took 330 ps at SS, and the CK registers clocked about 90 ps
+after their target. A ``BUFx24`` beside each test multiplexer drives its tree,
+since the multiplexer (``AO22x2``) cannot drive the root wires with a sharp
+edge, and each root chain sits between the multiplexer and that driver. The
+SRAM branch, the crossing branch and the crossing latches hang on the
+multiplexers with chains of their own. The input capture registers below the
+W0 and R0 clock gates sit on their own root buffers with chains set 10 ps
+before their tree's mean, which keeps a hold margin against the input budgets.
+
+At FF the buffer delays shrink to about 0.63 of their SS values (the trees'
+insertion delays at both corners), so the 35-ps offset becomes about 22 ps. CK to DCLK and CK to
 ACLK paths must cover that and the 8-ps hold uncertainty by their own delay, and
 hold is repaired at FF with the trees as built. ``chN_dclk_out`` and
 ``chN_aclk_out`` are driven from the register level of their trees, so they

@@ -226,11 +226,7 @@ sources.VSS = [
   ["M7", 78.680, 95.000],
   ["M7", 89.480, 115.000],
   ["M7", 89.480, 135.000],
-  ["M7", 89.480, 15.000],
   ["M7", 89.480, 155.000],
   ["M7", 89.480, 175.000],
-  ["M7", 89.480, 35.000],
-  ["M7", 89.480, 55.000],
-  ["M7", 89.480, 75.000],
   ["M7", 89.480, 95.000],
 ]

@@ -6,7 +6,7 @@ PHY, keeps the state and open row of every bank of the core dies above it, and
 drives their column buses through the TSV field on a 1,024-bit array bus, where
 every read and write column command carries the open row of its bank. Read data
 returns to the PHY with link-ECC parity at the programmed read latency. The
-block is one flat ASAP7 level, an L of 177.12 um wrapped around the PHY, clocked
+block is one flat ASAP7 level, an L of 179.28 um wrapped around the PHY, clocked
 by CK at 1,066 MHz with on-block DCLK (CK/2) and ACLK (CK/4), and holds 18
 `fakeregfile_64x64` macros. Every CK signal that a DCLK or ACLK register, an
 SRAM pin or a divided clock gate captures passes a CK latch at the capturing
@@ -47,7 +47,11 @@ path in place of two equal ones that synthesis merged (the `rtl` check of run
 specification: the divider's stop in a full reset, its park while a reset is
 being released, TCCDL changed between two column commands, the self-refresh
 exit time and an ACT-1 sent in power-down or self-refresh. Each has a bench
-test that failed before the mend.
+test that failed before the mend. Commits 1fca485 and 2bd87d4 mend the stop
+once more: `test_mode` clears the stop line, so the 24 CK count starts again
+when it falls, and a flag in each divided domain holds its ports at 0 after a
+stop from the power-up state until the domain has been reset. The bench's
+test-mode exit episodes and the four-state runs failed before this mend.
 
 ## Sign-off status
 
@@ -89,26 +93,48 @@ RTL, and runs are the records in `runs/`.
 | Static IR drop at SS | at most 3% per rail | VDD 1.33%, VSS 1.15% | run 26B, `make ir_drop` (`signoff` `ir` passes) |
 | Power per SRAM at 533 MHz | at least 1.5 mW | 2.75 to 2.79 mW (estimate, typical-only view) | run 14, `signoff` `power` |
 | SLVT share | at most 32% of cells | 3.1% (1,831 of 59,293 cells) | run 26B, `make check_vt` |
-| Starting utilization | 53% | 52.85% after placement (S = 88.56 um) | run 9, `make check_floorplan` |
-| Die area | at most 32,530 um2 | 31,371 um2 (177.12 um square) | run 9 floorplan |
+| Starting utilization | 53% | 52.95% after placement (S = 89.64 um) | CI at commit 2bd87d4, `make check_floorplan` on the stitched database |
+| Die area | at most 32,530 um2 | 32,141 um2 (179.28 um square) | run 30 floorplan (commit 2bd87d4) |
 | Line and branch coverage | 90% | 100% and 100% | CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (one more proved equivalent by `signoff`) | CI at commit 2bd87d4 |
 | Size | about 44,000 cells at synthesis | 46,817 | run 26B, `signoff` `size`; the plan's unit table, `make unit_cells` |
 
 `DIES_PER_CHANNEL` is 3. The plan's unit table gives each unit's measured
 count beside its estimate (`make unit_cells`).
 
-Two mutants survive: `sees_dclk_rst` in the write slot clear of
-`dsq_array_if`, which no port can show because the DCLK domain's own reset
-has already emptied the slots, and `test_enable` of the clock gate wrapper,
-which only a scan shift through the netlist can show (the RTL has no chains).
-Both stand as known weaknesses of the bench. Two more are known: the
-four-state simulation cannot resolve a free-running divider from an unknown
-state, so at the power-up release it judges the outputs only from each
-clock's fourth edge (a full reset in mid-run is judged in full), and the
-read path's occupancy assertion (`rtl/dsq_rd_path.sv`) can fire before reset
-has acted when the bench is started from random register values
-(`+verilator+rand+reset+2`), which the bench's own runs do not use.
+Three mutants survive. `sees_dclk_rst` in the write slot clear of
+`dsq_array_if` cannot be shown at any port, because the DCLK domain's own
+reset has already emptied the slots. `test_enable` of the clock gate wrapper
+can only be shown by a scan shift through the netlist (the RTL has no
+chains). `~divider_sync_n` in the input of `stop_settled` in `dsq_rstgen` is
+equivalent, because the divider's reset is already released while
+`divider_sync_n` is 1. All three stand as known weaknesses of the bench.
+
+Other known weaknesses:
+
+- The four-state simulation cannot resolve a free-running divider from an
+  unknown state. It judges the DCLK and ACLK ports idle from the divider's
+  stop in the power-up reset, and the control outputs known from each
+  clock's fourth edge after the release. Without an asserting reset edge at
+  time zero (its `time_zero` run) the synchronizers and the port flags stay
+  unknown in Icarus after the release, so that run judges the ports idle only
+  up to the release. The `reset_edge` run judges them to the first command.
+- The power-up sweep (`make powerup`, 2,002 random starts) passes on the RTL
+  before the last mend as well, because no random start stopped the divider
+  there before the domain resets had acted (the earliest of 40,000 starts
+  stopped at CK edge 12). It fails on a copy of this RTL with the port flags
+  tied off, whose all-ones start stops the divider at the first edge.
+- The bench changes `test_mode` only while CK is low. A fall of `test_mode`
+  while CK is high gives the CK tree an extra edge through the clock
+  multiplexer, and the stop then came 23 CK after the fall. The interface
+  specification calls `test_mode` static and does not say more.
+- The read path's occupancy assertion (`rtl/dsq_rd_path.sv`) can fire before
+  reset has acted when the bench is started from random register values. The
+  power-up sweep and the bench's test-mode exit episodes switch assertions
+  off (`$assertoff`) until the resets have acted, and the bench's other runs
+  do not start from random values.
+- The test-mode exit episodes judge the ports from each clock's fourth edge
+  after `test_mode` falls, and have not been run on the netlists.
 
 ## Documents
 
@@ -131,7 +157,7 @@ Debian's `rumur` for the protocol models. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state simulation, the crossing check, the flow through scan stitching, the floorplan and chain check (and its failure on a copy with broken chains) and `signoff --early` on the stitched database |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state simulation, the power-up sweep, the crossing check, the flow through scan stitching, the floorplan and chain check (and its failure on a copy with broken chains) and `signoff --early` on the stitched database |
 | `make model` | both Murphi models, outside CI |
 | `make place`, `make cts`, `make global_route`, `make eco_repair`, `make route`, `make final`, `make gds` | the flow stage by stage, each saving a database in `build/odell_dsq/`: the ECO's repair sessions on the global-routed block (`6_10_eco_sizing`), one detailed route to its end with its extraction (`6_11_route`), then the threshold-flavour swaps that keep every wire (`6_final`) |
 | `make check_crossings` | the own check that every CK path into a DCLK or ACLK register, SRAM pin or divided clock gate starts at a crossing latch |

@@ -834,7 +834,9 @@ after their target. A ``BUFx24`` beside each test multiplexer drives its tree,
 since the multiplexer (``AO22x2``) cannot drive the root wires with a sharp
 edge, and each root chain sits between the multiplexer and that driver. The
 SRAM branch, the crossing branch and the crossing latches hang on the
-multiplexers with chains of their own. The input capture registers below the
+multiplexers with chains of their own. The SRAM branch is aimed 20 ps before
+the DCLK registers, which covers part of the macros' 50-ps input hold and keeps
+the DCLK domain within its skew limit. The input capture registers below the
 W0 and R0 clock gates sit on their own root buffers with chains set 10 ps
 before their tree's mean, which keeps a hold margin against the input budgets.
 

@@ -13,7 +13,7 @@ and "not done" a global route stopped before it ended. Hold cells are the
 buffers that hold repair inserted after the trees, in both modes.
 
 ``runs/signoff.csv`` holds the main figures that ``signoff run --record``
-wrote in run 26B's sign-off run, against which later full runs are
+wrote in run 31's sign-off run, against which later full runs are
 compared.
 
 The runs are listed in the following table.
@@ -58,6 +58,8 @@ Run  Record                                 Stage                    WNS (ps)   
 26   ``019_run25_26_mended_rtl.rst``        sign-off                 +0.7            0         -15.0 FF   0         0       9,681       495
 26B  ``019_run25_26_mended_rtl.rst``        sign-off                 -5.0            -31       +1.0       0         0       9,760       1,274
 26C  ``019_run25_26_mended_rtl.rst``        routed sizing, not kept  -10.8 (flow)    n/a       n/a        0         0       n/a         1,274
+30   ``020_run30_31_trees.rst``             sign-off                 +3.1            0         +2.0       0         0       9,868.8     571
+31   ``020_run30_31_trees.rst``             sign-off                 -0.5            -0.5      +1.8       0         0       9,916.9     651
 ===  =====================================  =======================  ==============  ========  =========  ========  ======  ==========  ==========
 
 Violation classes

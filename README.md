@@ -13,22 +13,23 @@ SRAM pin or a divided clock gate captures passes a CK latch at the capturing
 end, so that netlist simulation without delays sees the same cycles as the
 silicon.
 
-![Routed layout of run 26](doc/figures/layout.png)
+![Routed layout of run 31](doc/figures/layout.png)
 
-The block is **not signed off**. The picture is run 26's routed block
-(`runs/019_run25_26_mended_rtl.rst`), built from synthesis with the flow of
-commit 80348ae and taken through the post-route stages of commit eab4fe5
-(run 26B). Its sign-off run gave **SIGNOFF OPEN**: 27 checks passed, and slack is open.
-Hold is met in both modes at every corner (+0.96 ps worst), and setup misses
-by 4.97 ps at SS in `func` on nine write-data pins of one read-buffer macro. The
-project's own scripts pass on it (scan shift, four-state, crossings,
+The block is **not signed off**. The picture is run 31's routed block
+(`runs/020_run30_31_trees.rst`), built with the flow of commit a6d148a from
+run 30's placement of the RTL of commit 2bd87d4. Its sign-off run gave
+**SIGNOFF FAIL**: setup misses by 0.47 ps at SS in `func` on one SRAM
+write-data pin behind a read-path crossing latch, and the clock slew limit of
+60 ps at TT is missed on one leaf net of the DCLK tree. Hold is met in both
+modes at every corner, and every other check passes. The project's own
+scripts pass on it (scan shift, four-state, power-up sweep, crossings,
 floorplan and chains, IR drop, threshold share), except the clock report,
-whose insertion and spread budgets and the 80-ps skew within CK and DCLK at
-SS are missed.
+which misses the 80-ps skew within CK at SS and the plan's 45-ps spread
+budgets. Every insertion delay target is met.
 
 The flow builds the block from synthesis to GDS in about 75 minutes: the
 stages ahead of the route at 8 threads, the detailed route alone at 14
-threads (17 minutes, since the trees carry no non-default rule), then the
+threads (13 to 14 minutes, since the trees carry no non-default rule), then the
 threshold-flavour swaps that keep every wire and a hold repair on the routed
 block with a detailed route of the nets it changes. The earlier runs and
 their records are listed in `runs/README.rst`. What stands open is listed in
@@ -55,21 +56,23 @@ test-mode exit episodes and the four-state runs failed before this mend.
 
 ## Sign-off status
 
-The last `signoff` run is run 26B's, on the block that the flow of commit
-4a8c61b builds (`runs/019_run25_26_mended_rtl.rst`), with `--record`. It
-gave SIGNOFF OPEN. The table gives each check's result in that run and in
-the first run on run 26's block before the routed hold repair of the shift
-mode.
+The last `signoff` run is run 31's, on the block that the flow of commit
+a6d148a builds from the RTL of commit 2bd87d4 (`runs/020_run30_31_trees.rst`),
+with `--record`. It gave SIGNOFF FAIL. The table gives each check's result in
+that run and in the run on run 30's block, which the flow of commit 9e35f48
+built.
 
-| Check | Run 26 | Run 26B |
+| Check | Run 30 | Run 31 |
 |---|---|---|
-| lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24 runs, all-ones start included) | pass (gatesim 24 of 24) |
+| lock, design, bench, coverage, mutants, gatesim | pass (gatesim 24 of 24) | pass (gatesim 24 of 24) |
 | size, placement, structure, grid, macros, equiv, rtl, crossings | pass | pass |
-| parasitics, corners, lvs, drc, routing, power, ir | pass: 67.10 mW at SS | pass |
-| slack | open: setup met at every corner (+0.69 ps), hold met in `func`; hold in `shift` -1.8 ps at SS, -10.4 ps at TT, -15.0 ps at FF, from data input ports to D pins | open: setup -4.97 ps at SS in `func` (9 endpoints), met at TT and FF and in `shift`; hold met in both modes at every corner |
-| electrical, clocks | fail only because their pending rows had nothing left to fail under (rows removed) | pass |
+| parasitics, corners, lvs, drc, routing, power | pass: 69.06 mW at SS | pass: 69.04 mW at SS |
+| ir | error: a feed point under the notch of the new die (feed points written again in commit 50aa732) | pass |
+| slack | met in both modes at every corner (setup +3.1 ps, hold +2.0 ps); failed only because nothing failed under its pending row | open: setup -0.47 ps at SS in `func` (1 endpoint), hold met in both modes at every corner |
+| electrical | fail: scan-in pins up to 372 ps of slew at SS, scan-enable pins 324 ps at FF, against 320 ps | pass |
+| clocks | fail: clock slew at TT 111.5 ps against 60 ps on one DCLK leaf net (6 pins) | fail: clock slew at TT 109.2 ps against 60 ps on the same DCLK leaf net (6 pins) |
 | sdc, constrained, exceptions, goals | pass | pass |
-| clock report (own) | insertion, spreads and the 80-ps skew within CK and DCLK at SS missed, crossing skews within 80 ps | as run 26 (same trees) |
+| clock report (own) | insertion met; CK 84.9 ps and DCLK 97.9 ps at SS across their branches | insertion met; CK 88.9 ps across both branches at SS |
 
 ## Targets and results
 
@@ -84,20 +87,20 @@ RTL, and runs are the records in `runs/`.
 | READ to array column command | at most 8 CK | 7 (every read, every run) | bench |
 | Array read data to PHY port | at most 6 DCLK | 4 | bench, `workload` and `latency` |
 | Open row with every column command | every read and write slot | checked on every slot of every run | bench |
-| Divider phase over 20 switches | same phase after every restart | met on RTL, and on run 26's synthesised and final netlists | bench `divider`; run 26 `gatesim` |
-| Setup slack with OCV, every corner | 0 or better | missed: -4.97 ps at SS in `func` (9 endpoints, RB1 write data behind a read-path crossing latch); met at TT, FF and in `shift` | run 26B, `signoff` (flow of commit 4a8c61b) |
-| Hold slack, every corner | 0 or better | met in both modes at SS, TT and FF | run 26B, `signoff` (flow of commit 4a8c61b) |
-| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | missed: CK 403.4, DCLK 504.1, ACLK 501.9 ps | run 26 routed, `make clock_report` (`runs/019_run25_26_mended_rtl.rst`) |
-| Skew within each domain, SS and FF | at most 80 ps | missed at SS: CK 112.3 (137.8 across both branches), DCLK 109.4 and ACLK 57.5 ps at SS; met at FF: CK 61.2 (75.6 across both branches), DCLK 73.3 and ACLK 48.4 ps (spread of each tree) | run 26 routed, `make clock_report` (`runs/019_run25_26_mended_rtl.rst`) |
-| Crossing skew, SS and FF | at most 80 ps | 62.5 ps at SS (CK to DCLK) and 50.6 ps at FF (DCLK to ACLK) worst, forwarded clocks within 15 ps of their mean | run 26 routed, `make clock_report` |
-| Static IR drop at SS | at most 3% per rail | VDD 1.33%, VSS 1.15% | run 26B, `make ir_drop` (`signoff` `ir` passes) |
+| Divider phase over 20 switches | same phase after every restart | met on RTL, and on run 31's synthesised and final netlists | bench `divider`; run 31 `gatesim` |
+| Setup slack with OCV, every corner | 0 or better | missed: -0.47 ps at SS in `func` (1 endpoint, RB0 write data of channel 1 behind a read-path crossing latch); met at TT, FF and in `shift`; run 30 met it (+3.1 ps) | run 31, `signoff` (flow of commit a6d148a) |
+| Hold slack, every corner | 0 or better | met in both modes at SS, TT and FF | run 31, `signoff` (flow of commit a6d148a) |
+| Insertion delay at SS | CK 350, DCLK 420, ACLK 420 ps | met: CK 350.1, DCLK 411.0, ACLK 406.0 ps (crossing branch 392.7, SRAM 396.1) | run 31 routed, `make clock_report` (`runs/020_run30_31_trees.rst`) |
+| Skew within each domain, SS and FF | at most 80 ps | missed for CK at SS: 82.5 ps over the CK tree, 88.9 across both branches (run 24: 78.1 and 82.4); met for DCLK (66.0 with the SRAM branch) and ACLK (46.7) at SS, and for every domain at FF (CK 47.6, DCLK 65.9, ACLK 44.6) | run 31 routed, `make clock_report` (`runs/020_run30_31_trees.rst`) |
+| Crossing skew, SS and FF | at most 80 ps | 61.6 ps at SS (CK to DCLK) and 51.3 ps at FF worst, forwarded clocks within 15 ps of their mean | run 31 routed, `make clock_report` |
+| Static IR drop at SS | at most 3% per rail | VDD 0.74%, VSS 0.77% | run 31, `make ir_drop` (`signoff` `ir` passes) |
 | Power per SRAM at 533 MHz | at least 1.5 mW | 2.75 to 2.79 mW (estimate, typical-only view) | run 14, `signoff` `power` |
-| SLVT share | at most 32% of cells | 3.1% (1,831 of 59,293 cells) | run 26B, `make check_vt` |
+| SLVT share | at most 32% of cells | 5.4% (3,225 of 59,717 cells) | run 31, `make check_vt` |
 | Starting utilization | 53% | 52.95% after placement (S = 89.64 um) | CI at commit 2bd87d4, `make check_floorplan` on the stitched database |
 | Die area | at most 32,530 um2 | 32,141 um2 (179.28 um square) | run 30 floorplan (commit 2bd87d4) |
 | Line and branch coverage | 90% | 100% and 100% | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (one more proved equivalent by `signoff`) | CI at commit 2bd87d4 |
-| Size | about 44,000 cells at synthesis | 46,817 | run 26B, `signoff` `size`; the plan's unit table, `make unit_cells` |
+| Size | about 44,000 cells at synthesis | 47,012 | runs 30 and 31 (one synthesis), `signoff` `size`; the plan's unit table, `make unit_cells` |
 
 `DIES_PER_CHANNEL` is 3. The plan's unit table gives each unit's measured
 count beside its estimate (`make unit_cells`).
